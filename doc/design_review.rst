@@ -1,0 +1,178 @@
+========================
+Mokolo-SGM design review
+========================
+
+The plan of Mokolo-SGM was reviewed against the requirements before any
+design work. The review worked concrete cases through the plan and kept only
+faults that it could show with a failing case. Rows DR1 to DR11 are its
+findings. Rows R1 to R3 are further faults found afterwards by reading the
+plan. Every fix is part of *Mokolo-SGM specification* and *Mokolo-SGM
+interface*. A later change of the architecture gets the same review and adds
+its rows here.
+
+A serious fault gives wrong results or misses a target. A minor one has a
+local fix or was an omission in the estimates.
+
+Bench runs are named ``test=NAME``. The assertions are those in the RTL
+(section Verification of the specification), and the flow runs are recorded
+in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Stripe 0, column 6, left-path g = +2. Chunk 3 writes entries 24 to 31
+       two cycles after its issue. A one-cycle gap makes chunk 4 issue at that
+       edge, so its window (entries 29 to 38) reads column 6's new values at
+       29 to 31 in place of column 5's, and lanes 32 to 34 go wrong.
+     - serious
+     - The left path writes chunk c at the later of its result and the edge at
+       which chunk c+1 captures its window. The result register holds chunk c
+       until then.
+     - ``test=gaps``, bit-exact
+   * - DR2
+     - Stripe 1, column 5 registers its successor gradients 4 cycles after
+       the next pixel issues its chunk 0, but the next pixel's SRAM slot has
+       already shifted the stripe 1 winner window to columns 5 to 7 in about
+       cycle 2. The top-left gradient
+       is then taken against column 5 in place of column 4, and the top and
+       top-right ones are a column off too.
+     - serious
+     - One winner window per stripe. Each pixel carries its predecessors'
+       winners, gradients and minima in a context from its chunk 0 issue, and
+       later stages read only the context.
+     - ``test=sloped`` and ``test=workload``, bit-exact. The RTL assertion on
+       the context column tags.
+   * - DR3
+     - W = 2. In the SRAM slot of stripe 1, column 1 the next pixel is stripe 0,
+       column 0 of the next row. Its top-right predecessor is the pixel just
+       finished, whose words are written after the read in cycle 0, so the row
+       two above is used. W = 1 fails the same way on the top path.
+     - serious
+     - W is 3 to 128. Other values, and H = 0, are refused with PSLVERR and
+       leave the register unchanged.
+     - ``test=apb_errors`` (W = 0, 1, 2, 129 and H = 0), ``test=small``
+       (W = 3), ``test=workload`` (W = 128)
+   * - DR4
+     - Software changes 128 x 720 to 64 x 1440 with two writes, and a frame
+       boundary falls between them, so one frame runs at 64 x 720 and the
+       counts no longer match the stream. An APB reset alone in mid-frame also
+       handed the reset values to the core at its next boundary.
+     - serious
+     - Shadow registers and COMMIT. The core takes a copy only when a commit is
+       pending, at a frame boundary with an empty pipeline. An APB reset drops
+       a pending commit and never touches the core's copy.
+     - ``test=config`` (split writes, late COMMIT), ``test=apb_reset``
+       (bit-exact through an APB reset in mid-frame)
+   * - DR5
+     - ``rst_n`` pulses while chunk 3 of stripe 0, column 37 is in flight. The
+       producer's next beat is chunk 4, which the core takes as chunk 0 of
+       column 0, so every later pixel spans two input pixels, in every later
+       frame.
+     - serious
+     - After a core reset ``cost_ready`` stays low until a commit and a START,
+       which software gives once the producer restarts at a frame start. On a
+       tag mismatch the sequencer sets TAG_ERROR and realigns at the next
+       stripe 1 row end.
+     - ``test=core_reset`` (reset in mid-pixel, access in the first cycle
+       after), ``test=tag_error`` (one dropped beat)
+   * - DR6
+     - ``rst_n`` is first sampled low at an edge at which the ready flop is
+       high. If the reset reached that flop through a register, ``cost_ready``
+       would stay high for a cycle in which the core is already in reset.
+     - minor
+     - ``cost_ready`` and ``apb_pready`` are low in every cycle in which the
+       logic behind them is in reset. A beat transferred at the edge that
+       first samples ``rst_n`` low is dropped with its frame, as the
+       specification states.
+     - The bench assertion in every run that no transfer completes in reset,
+       ``test=core_reset``, ``test=apb_reset``
+   * - DR7
+     - The top pair's 2 x 522 signal pins leave on M4 at 0.144 um pitch. In a
+       25 um channel the logic filled 69% of the 21 x 84 um of rows before
+       hold buffers, and the channel mouth offered about 683 vertical M5 and
+       M7 tracks for 1,044 nets.
+     - serious
+     - The channel is about 50 um wide, taken from the side gaps, which are
+       now about 28 um.
+     - The first placement and global route, with the congestion at the
+       channel in the run record
+   * - DR8
+     - Each macro column draws 18 mW over 33 x 168 um, about 3.2 W/mm2.
+       Scaled from a 2.7% drop at 1.6 W/mm2 with one feed point per 50 um
+       bump, the drop comes to about 4.5 to 5%, over the 3% limit.
+     - serious
+     - The feed points are the M9 strap segments under each bump pad, and a
+       line of bumps of each rail runs over each macro column. IR drop is run
+       at the floorplan with 9 mW per 256x256 macro.
+     - Static IR drop at the floorplan and at sign-off
+   * - DR9
+     - Every SRAM input has 50 ps of hold, and a staging flop's clock to
+       output at FF is 31 to 38 ps. With 8 ps of hold uncertainty each of the
+       1,638 inputs is 20 to 27 ps short, up to about five buffers each, and
+       the size estimate held none of them.
+     - minor
+     - A line of 3,000 cells in the size table and free area at the macro pin
+       faces. The SRAM clocks may arrive up to about 40 ps late, which the
+       read paths allow. Note that lateness adds to the hold shortfall, so
+       the buffer count after the clock tree decides whether that skew is
+       kept.
+     - Hold at FF after the clock tree, with the count of hold buffers at
+       SRAM inputs in the run record
+   * - DR10
+     - The left path and the skid buffer need about 1,090 um2 of cells, and
+       the 20 um strip under the west column has 665 um2 of rows.
+     - minor
+     - Only the cost pins and the skid buffer's input flops stay in the strip.
+       The left path takes a region of about 45 x 45 um east of the column's
+       foot.
+     - The floorplan check in CI and the first placement picture
+   * - DR11
+     - A one-cycle min-plus step has two carry chains and two compare levels
+       in series, about 1,040 ps at SS with FAx1 ripple adders, against about
+       913 ps.
+     - minor
+     - The min-plus step takes two stages. The loop still closes at 9 cycles
+       with gs registered at cycle 6, and the write rule of DR1 still holds.
+     - Placed timing at SS, and the RTL assertion that the loop is at most 9
+       cycles
+   * - R1
+     - The plan let the core copy the configuration straight from the
+       registers that software writes. A write landing while the core copied
+       could give it a mix of old and new fields, and the bus had no stable
+       source while it crossed clock domains.
+     - serious
+     - COMMIT copies the shadow registers into transfer registers, which stay
+       unchanged until the handshake has ended and are not reset by
+       ``presetn``. The core samples only those, after the synchronized
+       request. COMMIT while a commit is pending is refused.
+     - ``test=config``, ``test=apb_reset``
+   * - R2
+     - START was a level in the plan. After a core reset alone the core still
+       saw START set, took the kept configuration and raised ``cost_ready``
+       while the producer was in mid-frame, so the stream was misaligned
+       again.
+     - serious
+     - START is a one-shot request that the core consumes. The core reset
+       clears RUNNING and the core's copy of the configuration, and a request
+       that the core sees in reset is acknowledged and discarded. After a core
+       reset the block waits for a new COMMIT and START.
+     - ``test=core_reset`` (no restart from the old START)
+   * - R3
+     - On a tag mismatch the plan realigned its counts at the next stripe 1
+       row end but left the pixel of the mismatching beat open with fewer than
+       eight chunks, so it merged with the beats of the next row. That row
+       then read top predecessors from a row that had been cut short.
+     - serious
+     - The pixel of the mismatching beat is cancelled and finished with filler
+       chunks, with no result and no SRAM write. Beats are discarded through
+       the stripe 1 row end, the sequencer waits for an empty pipeline, and
+       the next row runs without top predecessors.
+     - ``test=tag_error`` (a beat dropped in mid-row and one in a row's last
+       pixel)

@@ -1,0 +1,774 @@
+========================
+Mokolo-SGM specification
+========================
+
+Mokolo-SGM (top module ``mokolo_sgm``) is the semi-global matching aggregator
+of the driver-assist stereo SoC. It takes the matching-cost volume that the
+cost block streams in, aggregates it along four raster-order paths (left,
+top-left, top and top-right) and returns one disparity and one confidence for
+every pixel. Two image stripes of up to 128 columns are processed together,
+interleaved pixel by pixel.
+
+A pixel has 64 disparities, and each path works on eight of them per cycle,
+so a pixel takes eight cycles. At the core clock of 941 ps (1.063 GHz) the
+block sustains 1.063 GHz / 8 = 132.8 Mpixel/s. That covers the SoC's 2 MP
+camera pair at 30 frame/s with stripe overlap and blanking, as derived in
+section Derived sizes and margins.
+
+The block is closed as one flat ASAP7 block of about 50,000 standard cells and
+seven SRAM macros. Its ports, streams and registers are given in *Mokolo-SGM
+interface*. The Python model in ``model/`` is the reference for every result,
+and the results are bit-exact against it.
+
+
+Function
+========
+
+Paths
+-----
+
+A pixel p = (x, y) lies in column x and row y of one stripe, with W columns
+and H rows per stripe. Each path r has one predecessor q = p - r in the same
+stripe.
+
+=========  =====================  ======================  ====================================
+Path       Index in ``sgm_pkg``   Predecessor of (x, y)   No predecessor
+=========  =====================  ======================  ====================================
+left       ``LEFT`` = 0           (x-1, y)                column 0
+top-left   ``TOP_LEFT`` = 1       (x-1, y-1)              column 0, or a row without top
+                                                          predecessors
+top        ``TOP`` = 2            (x, y-1)                a row without top predecessors
+top-right  ``TOP_RIGHT`` = 3      (x+1, y-1)              column W-1, or a row without top
+                                                          predecessors
+=========  =====================  ======================  ====================================
+
+Row 0 of every frame has no top predecessors, and neither has the first row
+after a tag-error recovery (section Stream order and tags). The left path
+does not depend on the row.
+
+Recursion
+---------
+
+For path r, pixel p and disparity d (0 to 63), with the 7-bit matching cost
+C(p,d) and the penalties P1 and P2::
+
+    L(p,d) = C(p,d) + min( L(q,d-g), L(q,d-g-1) + P1, L(q,d-g+1) + P1, M(q) + P2 ) - M(q)
+
+    M(q) = minimum over d of L(q,d)
+    w(q) = lowest d with L(q,d) = M(q)
+
+An entry L(q,e) with e outside 0 to 63 is absent and is not a candidate.
+M(q) + P2 is always a candidate, so the minimum always exists. When q does
+not exist, L(p,d) = C(p,d).
+
+Gradient
+--------
+
+Each path expects its winner to keep moving as it did over its last two
+steps. Every pixel stores its successor gradient gs(p) with its path costs,
+and its successor reads it as its own g::
+
+    gs(p) = clamp(w(p) - w(q), -2, +2)    when q exists, else 0
+    g(p)  = gs(q)                         when q exists, else 0
+
+Where q and its own predecessor both exist, g(p) = clamp(w(q) - w(q-r), -2,
++2). Note that gs of a pixel in a row without top predecessors is 0 on the
+top paths, so the row after it also starts those paths with g = 0.
+
+Sum, disparity and confidence
+-----------------------------
+
+::
+
+    S(p,d)  = L_left(p,d) + L_top_left(p,d) + L_top(p,d) + L_top_right(p,d)
+    D(p)    = lowest d with minimum S(p,d)
+    conf(p) = min( 255, minimum over |d - D(p)| > 1 of S(p,d) - S(p,D(p)) )
+
+With 64 disparities a d with \|d - D\| > 1 always exists. Every tie, in a
+path winner and in D, goes to the lowest disparity.
+
+Widths
+------
+
+Every candidate of the minimum is at least M(q), because L(q,e) >= M(q) and
+the penalties are not negative. The last candidate is M(q) + P2. Hence::
+
+    C(p,d) <= L(p,d) <= C(p,d) + P2 <= 127 + 128 = 255
+
+Path costs are unsigned 8-bit values and never saturate while P1 < P2 <=
+128. The candidates before the subtraction reach 255 + 128 = 383 and take 9
+bits inside the lane. A four-path sum is at most 4 x 255 = 1,020 and fits 10
+bits. The confidence is the only saturated value. The penalty register
+refuses P1 >= P2 and P2 > 128, so no other setting can reach the datapath.
+
+
+Stream order and tags
+=====================
+
+A pixel arrives as eight beats, chunk 0 (disparities 0 to 7) first, and chunk
+k carries disparities 8k to 8k+7. The stripes alternate pixel by pixel: stripe
+0 column x, stripe 1 column x, stripe 0 column x+1, and so on. A row holds W
+columns of each stripe, which is 2W pixels or 16W beats, and a frame holds H
+rows. ``cost_row_end`` is 1 on exactly the chunk 7 beat of column W-1, in
+both stripes. For W = 3 a row is sent in this order, eight beats each:
+
+======  =====  =====  =====  =====  =====  =====
+Pixel   1      2      3      4      5      6
+======  =====  =====  =====  =====  =====  =====
+Stripe  0      1      0      1      0      1
+Column  0      0      1      1      2      2
+======  =====  =====  =====  =====  =====  =====
+
+Chunk 7 of pixels 5 and 6 carries ``cost_row_end``. Frames run back to back
+after START. The stripe 1 row end of row H-1 ends the frame, and the next beat
+is chunk 0 of stripe 0, column 0 of row 0 of the next frame.
+
+The sequencer counts chunks, columns, rows and stripes itself. On every beat
+it compares ``cost_stripe`` and ``cost_row_end`` with the values it expects.
+Results leave in input order, one per pixel, with the sequencer's tags, which
+equal the beats' tags on every pixel that produces a result.
+
+Tag mismatch
+------------
+
+On a beat whose tags differ from the expected ones, the sequencer does the
+following:
+
+1. It sets the sticky status bit TAG_ERROR.
+2. It cancels the pixel to which it counts the mismatching beat. The
+   remaining chunks of that pixel are issued as filler without taking beats,
+   and the pixel produces no result and no SRAM write.
+3. It discards beats, the mismatching beat included, up to and including the
+   first beat with ``cost_row_end`` = 1 and ``cost_stripe`` = 1. Discarded
+   beats produce nothing and their tags are not checked. Pixels of either
+   stripe that were complete before the mismatch are output as usual.
+4. It waits until the pipeline is empty (``cost_ready`` is low meanwhile) and
+   then continues with stripe 0, column 0 of the next row. That row's number
+   is the broken row plus one, or row 0 of the next frame when the broken row
+   was H-1. The row is processed without top predecessors and the left path
+   runs as usual. Rows after it are normal, and the check restarts with it.
+
+Because the stripe tag changes at every pixel boundary, a single lost beat is
+found no later than the last chunk of its own pixel, so the cancelled pixel is
+the one that lost the beat. When the mismatching beat is itself the stripe 1
+row end, step 3 ends with that beat and no further beat is discarded.
+
+Recovery realigns rows, not frames. If the lost beat is the stripe 1 row end
+itself, the discard runs through the end of the following row, and from then
+on the sequencer numbers rows one behind the producer. The result tags are not
+affected, but the rows without top predecessors are then one row late in
+every frame. To restore frame alignment you reset the core and restart the
+producer at a frame start.
+
+
+Configuration and control
+=========================
+
+The configuration (W, H, P1 and P2) is written over APB into shadow registers
+in the ``pclk`` domain. Writing them never changes what the core uses. Setting
+COMMIT copies all shadow registers into transfer registers, which
+``presetn`` does not reset and which stay unchanged until the commit handshake
+has fully ended. The copy crosses to the core through a four-phase request
+and acknowledge handshake, with a two-flop synchronizer each way. The register
+addresses and fields are given in *Mokolo-SGM interface*, section Registers.
+
+The core keeps its own copy of the configuration, which ``rst_n`` clears to
+"not configured". It takes a pending commit only with its pipeline empty and
+no frame open:
+
+* When no frame is open (after a core reset, or after a frame has ended and
+  before a beat of the next one has been accepted), it takes the commit as
+  soon as it sees the request.
+* When a frame is open, it takes the commit at the end of that frame. From
+  the last beat of the frame it accepts no further beat, waits for its
+  pipeline to empty and then takes the commit. The beats of the next frame
+  wait with ``cost_ready`` low.
+
+A request that reaches the core after the last beat of a frame has been
+accepted, while the next frame is already running, waits for the end of that
+frame. Taking a commit sets CONFIGURED and then acknowledges the request. A
+configuration therefore never changes within a frame, and the first frame
+after a commit starts with row 0 and no top predecessors.
+
+START is a one-shot request with the same handshake. The core consumes it and
+sets RUNNING, which stays set until the next core reset. A START that reaches
+a running core is consumed with no effect. A COMMIT or START request that the
+core sees while it is in reset is acknowledged and discarded, so no request
+made before a core reset survives it. ``cost_ready`` rises only when
+CONFIGURED and RUNNING are both set and the skid buffer has room.
+
+Status returns the same way. CONFIGURED, RUNNING and CORE_ACTIVE are levels
+in the core, each synchronized to ``pclk``. CORE_ACTIVE is a core flop that is
+0 in reset and 1 otherwise. On a tag mismatch the core raises a request level
+that it holds until the APB side acknowledges it, and mismatches in the
+meantime merge into it. The APB side sets TAG_ERROR, which stays set until
+software writes 1 to it.
+
+
+Resets
+======
+
+Both resets are synchronous and active low, ``rst_n`` for the core and
+``presetn`` for the APB logic. The SoC must drive each from its own clock
+domain, since they are timed as inputs (section Timing targets). Each must be
+held low for at least four ``pclk`` cycles (16 ns), so that the other domain's
+synchronizers see it and a handshake in flight can settle.
+
+A domain is in reset in every cycle that follows an edge at which its reset is
+sampled low, and it leaves reset at the first edge that samples its reset
+high. ``cost_ready`` and ``dsp_valid`` are low in every cycle in which the
+core is in reset, and ``apb_pready`` in every cycle in which the APB logic is.
+A reset of one domain leaves the other running.
+
+=====================  =============================================  ==========================================
+Reset alone            Its own domain                                 The other domain
+=====================  =============================================  ==========================================
+``rst_n``              Every pixel in flight is dropped and the       The APB registers keep their values.
+                       output queue is emptied. The core's copy is    STATUS shows CONFIGURED, RUNNING and
+                       cleared (CONFIGURED = 0) and RUNNING = 0.      CORE_ACTIVE as 0 once they have crossed.
+                       A tag-error request not yet acknowledged is
+                       lost.
+``presetn``            The shadow registers return to their reset     The core's copy, RUNNING and the
+                       values and TAG_ERROR is cleared. A pending     traffic are untouched.
+                       COMMIT or START request is dropped. One that
+                       the core has already taken stands, so the
+                       core runs with either the old or the
+                       committed configuration, never a mix.
+=====================  =============================================  ==========================================
+
+A beat that is transferred at the edge that first samples ``rst_n`` low
+(``cost_ready`` was still high in the cycle before) is dropped with the rest
+of its frame. A result transferred at that edge has left the block, and every
+result still queued is lost. A register write that completes at the edge that
+first samples ``presetn`` low may be lost, and a COMMIT or START in it is
+treated like any request pending at an APB reset.
+
+After a core reset, software waits for CORE_ACTIVE = 1, writes COMMIT and
+then START, and the producer restarts at a frame start. The full sequences
+are in *Mokolo-SGM interface*, section Starting the block.
+
+
+Pipeline
+========
+
+The sequencer issues one chunk per cycle while a beat is present. Chunk 0 of a
+pixel that produces a result also needs one of four output credits, which
+return as results leave, so the four-pixel output queue never overflows. After
+issue every stage has a fixed latency and never stalls, so input bubbles only
+lengthen the gaps between chunks.
+
+Cycle 0 is the cycle in which a chunk issues, and "at k" means loaded at the
+end of cycle k.
+
+=====  ==========================================================================
+At     Stage
+=====  ==========================================================================
+0      Issue bundle driven from the sequencer's flops. Window offset 8c - g - 1
+       and the chunk's costs registered.
+1      10-entry window (entries offset to offset+9, each with an absent flag)
+       and the costs in the lane registers.
+2, 3   Min-plus in two stages, results registered at 3.
+4      Chunk minimum and winner of each path.
+5      Running minimum and winner. After chunk 7 these are M(p) and w(p).
+6      Successor gradient gs(p) registered.
+=====  ==========================================================================
+
+Each pixel carries a context down the pipeline from its chunk 0 issue: stripe,
+column, row, boundary flags and, for each top path, the predecessor's winner,
+gradient and minimum. Later stages read the context and never the stripe's
+winner window.
+
+Horizontal loop
+---------------
+
+The left path needs a pixel's gs before the same stripe's next pixel can
+place its first window. At full rate, chunk 7 of stripe 0 column x issues in
+cycle 0, the eight chunks of stripe 1 column x in cycles 1 to 8, and chunk 0
+of stripe 0 column x+1 in cycle 9. Its offset is registered at the end of
+cycle 9, and gs is in place from cycle 7, so cycles 7 and 8 are margin. The
+loop is 9 cycles from the register-file read of the last chunk (cycle 1) to
+the read of the next pixel's first chunk (cycle 10). The sequencer never
+issues that chunk 0 earlier than 9 cycles after the previous chunk 7 of the
+same stripe, and an assertion in the left path checks it.
+
+Left-path write rule
+--------------------
+
+The left path writes its lane results back into its own register file. With
+g >= 0, the window of chunk c+1 holds up to three entries (g + 1) that chunk c
+of the same pixel rewrites. Chunk c is therefore written at the later of its
+result and the edge at which chunk c+1 captures its window, and chunk 7 at its
+fixed latency. The min-plus result register holds chunk c until then, which
+is safe because chunk c+1's result comes at least two cycles after that edge.
+
+
+SRAM schedule
+=============
+
+Each top path owns two 256x256 SRAMs. The low one holds disparities 0 to 31 of
+a column and the high one 32 to 63, as 32 entries of 8 bits (entry k in bits
+8k+7 to 8k), at address {stripe, column}. Together they hold exactly the
+previous row of both stripes (2 x 128 x 64 x 8 bits). The 256x32 SRAM holds
+each column's top-path winners and successor gradients at the same address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Low (d 0 to 31)
+     - High (d 32 to 63)
+     - Winner word bits
+   * - top-left
+     - ``u_sram_top_left_low``
+     - ``u_sram_top_left_high``
+     - 8 to 0
+   * - top
+     - ``u_sram_top_low``
+     - ``u_sram_top_high``
+     - 17 to 9
+   * - top-right
+     - ``u_sram_top_right_low``
+     - ``u_sram_top_right_high``
+     - 26 to 18
+
+Each nine-bit field is {gs[2:0], w[5:0]} with gs in two's complement. Bits 31
+to 27 are zero. The winner SRAM is ``u_sram_winner``.
+
+The schedule runs in slots, one per pixel. Slot n holds the cycles counted
+from the issue of chunk 0 of pixel P(n), which is stripe s. P(n+1) and P(n-1)
+are the next and the previous pixel in stream order, both of the other stripe
+s', and P(n+1) is column x'. A slot lasts at least eight cycles, so the
+operations of two slots never overlap.
+
+======  ===========================================================================
+Cycle   Operation
+======  ===========================================================================
+0       Read the six cost SRAMs for P(n+1), at column x'-1 (top-left), x' (top)
+        and x'+1 (top-right) of stripe s'. Read the winner word of column x'+1
+        into the stripe s' winner window (at a row start columns 0 and 1, in
+        cycles 0 and 1).
+1       Fill stripe s' of the three top register files with the read data.
+2 to 4  Shift the winner window and look up each top path's M(q) in the
+        filled register file at w(q), since L(q, w(q)) = M(q). The context of
+        P(n+1) is registered before cycle 8.
+3       Write the low results of P(n-1) from the low staging buffers.
+5       Write the high results of P(n-1) from the high staging buffers.
+7       Write the winner word of P(n-1).
+======  ===========================================================================
+
+Every 256x256 SRAM is read once and written once per slot. One 256-bit
+staging buffer per cost SRAM takes P(n)'s top-path lane results chunk by
+chunk. The low buffer is written to its SRAM in cycle 3, and chunk 0 of P(n)
+reaches it one cycle later, so it is free in time. The writes of a cancelled
+pixel and of the pixel before the first pixel of a frame are suppressed, and
+reads for a pixel without a top predecessor may be skipped.
+
+Every read sees the previous row when W >= 3. Number the pixels of a frame in
+stream order, so that pixel (x, y) of stripe s is P(2(Wy + x) + s). The words
+of a pixel are written in the slot after its own. The top-left read of column
+x'-1 comes in cycle 0 of slot n, before P(n-1) writes that column's new
+results in cycles 3 and 5 of the same slot. The top predecessor of P(n+1) is
+P(n+1-2W), written in slot n+2-2W, and its top-right predecessor is
+P(n+3-2W), written in slot n+4-2W. With W = 3 that is slot n-2, a full slot
+before the read. With W = 2 it would be slot n itself, after the read, so the
+row two above would be used, and W = 1 fails the same way on the top path.
+WIDTH refuses values below 3 for this reason.
+
+
+Path-state register file
+========================
+
+Each path has a register file of 2 stripes x 64 entries x 8 bits, 4,096 flops
+in all, built from standard-cell flops and placed beside its lanes. Every
+cycle each path reads a 10-entry window at offset 8c - g - 1 of the issuing
+stripe. Each window entry selects from 40 positions per stripe (eight chunks
+times five gradients), and entries outside 0 to 63 are flagged absent. The
+window lands in the lane registers one cycle after its offset is registered.
+The offset selects have a high fanout and this read is the main timing risk
+of the block.
+
+Writes come in groups, each clocked through its own ``sgm_clock_gate``:
+
+===========  =================  ================================  ============
+Path         Writer             Group                             Groups
+===========  =================  ================================  ============
+left         its own lanes      stripe x chunk, 8 entries         16
+top paths    sequencer fill     stripe x half, 32 entries         4 each
+===========  =================  ================================  ============
+
+A fill writes both halves of one stripe in the same cycle. Every flop of the
+file sits behind one of the 28 clock gates, against a target of at least 90%
+gated flops. A script of the project reports the file's instances, area and
+worst read-path slack at SS.
+
+
+Units and sizes
+===============
+
+==========================  ===================  =======================================================
+Unit                        Module               Content
+==========================  ===================  =======================================================
+Cost input skid buffer      ``sgm_cost_skid``    Input flops with no logic ahead, ``cost_ready`` from a
+                                                 flop, three entries to cover the registered input
+Path                        ``sgm_path``         One per path: register file, eight lanes, minimum tree
+Path-state register file    ``sgm_path_rf``      One per path, window read, write groups
+Disparity lane              ``sgm_lane``         32 in all, each the min-plus step of one disparity
+Path minimum and gradient   ``sgm_path_min``     8-way minimum and winner, running merge, gs
+Four-path sum               ``sgm_sum``          S(p,d), winner, confidence, four-pixel output queue
+Row sequencer               ``sgm_sequencer``    Counters, issue, SRAM schedule, staging buffers,
+                                                 winner windows, tag check
+Registers                   ``sgm_regs``         APB slave, shadow and transfer registers, crossings,
+                                                 core copy of the configuration
+==========================  ===================  =======================================================
+
+The SRAMs, the clock gates and the synchronizers sit behind the wrappers
+``sgm_sram_256x256``, ``sgm_sram_256x32``, ``sgm_clock_gate`` and
+``sgm_sync``. Constants are in ``sgm_pkg``.
+
+=====================================================  ============  ============
+Part                                                   Flops         Cells
+=====================================================  ============  ============
+Register file and its clock gates                      4,100         6,500
+Window read, 4 x 80 bits from 40 positions             320           10,000
+Lanes                                                  600           9,000
+Path minimum and gradient                              150           2,500
+Staging buffers, minimum lookup                        1,550         3,500
+Sum, winner, confidence, output                        300           3,500
+Skid, sequencer, registers                             600           3,000
+SRAM input hold buffers (1,638 inputs)                               3,000
+Buffers, clock tree and repair                                       10,000
+Total                                                  about 7,600   about 51,000
+=====================================================  ============  ============
+
+The 1,638 SRAM inputs are 6 x (256 + 8 + 2) on the cost SRAMs and 32 + 8 + 2
+on the winner SRAM.
+
+Lane count
+----------
+
+The lane count (``LANES`` in ``sgm_pkg``) moves the size most. A pixel takes
+64 / LANES cycles, rounded up:
+
+=======  ====  ====  ====  ====  ====
+LANES    6     7     8     9     10
+=======  ====  ====  ====  ====  ====
+Cycles   11    10    8     8     7
+=======  ====  ====  ====  ====  ====
+
+Only 8 to 10 keep a pixel within eight cycles. Nine lanes cost a ninth more
+lane area for no gain. Ten lanes shorten the horizontal loop to eight cycles,
+which leaves one cycle of margin, and need the skid buffer to regroup beats of
+eight costs into chunks of ten. LANES = 8 is planned, and trial synthesis may
+move it within 8 to 10.
+
+
+Derived sizes and margins
+=========================
+
+Throughput
+----------
+
+One pixel per eight cycles at 941 ps gives 1 / (8 x 0.941 ns) = 132.8
+Mpixel/s. One 2 MP camera frame (1,920 x 1,080) at 30 frame/s is 62.2 Mpixel/s,
+so stripe overlap and blanking may add up to 113% before the rate runs out.
+As an example, 20 stripes of 128 columns that each repeat 32 columns of their
+neighbour cover 20 x 96 = 1,920 columns and process 2,560 columns, which is
+ten stripe-pair frames of H = 1,080. That takes 2,560 x 1,080 / 132.8
+Mpixel/s = 20.8 ms per camera frame. The frame period is 33.3 ms, and when 10%
+of it is blanking, 30 ms remain, of which the block uses 69%. The overlap and
+blanking figures in this example are planning assumptions, not SoC figures.
+
+Area and outline
+----------------
+
+=======================================  ==================================
+Item                                     Value
+=======================================  ==================================
+Scan flops                               7,600 x 0.36 um2 = 2,740 um2
+Other cells                              43,400 x about 0.094 um2 = 4,060 um2
+Standard cells                           about 6,800 um2
+fakeram7_256x256 (33.25 x 84 um)         6 x 2,793 um2 = 16,758 um2
+fakeram7_256x32 (8.36 x 42 um)           351 um2
+Macros                                   about 17,100 um2
+Core at 53% utilization                  23,900 / 0.53 = 45,100 um2
+First outline                            240 x 190 um = 45,600 um2 (52.4%)
+=======================================  ==================================
+
+Utilization here counts cells and macros against the core area. The outline
+follows from the macros. Its height is two stacked 84 um macros plus a 22 um
+strip for the cost pins and the skid buffer's input flops, 2 x 84 + 22 = 190
+um. Its width holds four macro widths, the 50 um channel between the top pair
+and two side gaps, 4 x 33.25 + 50 + 2 x 28.5 = 240 um. The aspect ratio is
+1.26. Note that cells then fill only about 24% of the area left beside the
+macros, because the macro arrangement and the channel set the outline, not the
+cell area.
+
+Top-pair channel
+----------------
+
+The two top-path macros face each other across a channel of about 50 um. Each
+has 522 signal pins on M4 (256 write data, 256 read data, 8 address, write and
+chip enable), so 1,044 nets leave the pair into the channel. The channel also
+holds the top path's register-file half, staging buffers and lanes. It is
+50 um wide rather than 25 um because the narrower one was 69% full with logic
+before hold buffers and could not pass the nets.
+
+Cost interface
+--------------
+
+The cost ports have an external delay of 612 ps, so a cost input has 941 - 612
+- 28 = 301 ps from pin to first flop, including the input buffer, the wire and
+the flop's setup. The skid buffer's input flops therefore take ``cost_data``
+and ``cost_valid`` with no logic ahead and sit at the west pins. ``cost_ready``
+comes from a flop with the same 301 ps from clock to pin. The disparity
+ports leave 941 - 424 - 28 = 489 ps.
+
+
+Timing targets
+==============
+
+=============================  ======================================================
+Item                           Target
+=============================  ======================================================
+Setup and hold corner          SS, 0.63 V, 100 C
+Further hold corner            FF, 0.77 V, 0 C
+On-chip variation              5% early and late derate on cells and nets
+``clk``                        941 ps (1.063 GHz) in ``func``
+``pclk``                       4 ns (250 MHz), asynchronous to ``clk``
+Scan shift (mode ``shift``)    both clocks at 10 ns (100 MHz), ``scan_en`` = 1
+Clock uncertainty              28 ps setup, 8 ps hold, on every clock
+Threshold voltage mix          SLVT at most 35% of cells, for the SoC's thermal budget,
+                               LVT unrestricted
+Starting utilization           53%
+Static IR drop                 at most 3% of the supply on each rail
+=============================  ======================================================
+
+Port budgets are external input and output delays, counted from the mean
+clock arrival at the block's registers. Every port is driven by
+BUFx2_ASAP7_75t_R and loaded with 5 fF.
+
+========================  ========  =================  ==============  =========================
+Ports                     Clock     Input delay        Output delay    Share of period
+========================  ========  =================  ==============  =========================
+``cost_*``                clk       612 ps             612 ps          65%
+``dsp_*``                 clk       424 ps             424 ps          45%
+``apb_*``                 pclk      1.6 ns             1.6 ns          40%
+``rst_n``                 clk       470 ps                             50%
+``presetn``               pclk      2 ns                               50%
+every port in ``shift``   both      4 ns               4 ns            40%
+========================  ========  =================  ==============  =========================
+
+The limits give no budget for the resets. This specification gives each 50% of
+its clock's period in ``func``, which leaves ``rst_n`` 941 - 470 - 28 = 443 ps
+to reach the core's flops. Only control flops need ``rst_n``. Datapath
+registers whose contents are never used before they are written (register
+file, lanes, staging buffers) need no reset, which keeps the reset tree small.
+
+The SRAM Liberty views in the kit are typical only (0.7 V, 25 C), with 218 ps
+from clock to read data and 50 ps of setup and hold at every corner. Every
+SRAM timing figure in this specification and in the run records is therefore
+an estimate.
+
+
+Clocks and scan
+===============
+
+Only ``clk`` and ``pclk`` exist. Each signal that crosses between them is a
+listed synchronizer (``sgm_sync``) or a bus qualified by one:
+
+=================================  ===============  ===============================================
+Signal                             Direction        Scheme
+=================================  ===============  ===============================================
+COMMIT request                     pclk to clk      two-flop synchronizer
+START request                      pclk to clk      two-flop synchronizer
+Transfer registers (W, H, P1, P2)  pclk to clk      qualified bus, held while the COMMIT
+                                                    handshake lasts and sampled after the
+                                                    synchronized request
+TAG_ERROR acknowledge              pclk to clk      two-flop synchronizer
+COMMIT and START acknowledges      clk to pclk      two-flop synchronizers
+TAG_ERROR request                  clk to pclk      two-flop synchronizer
+CONFIGURED, RUNNING, CORE_ACTIVE   clk to pclk      two-flop synchronizers, independent levels
+=================================  ===============  ===============================================
+
+Every crossing keeps a maximum-delay bound in the constraints rather than a
+false path.
+
+The SRAM clock pins hang on the register tree and have no tree of their own.
+The tree may deliver them up to about 40 ps late, which the read paths allow.
+A read leaves the SRAM 218 ps after its clock and must reach the register
+file's fill flops in the next cycle, so even at 40 ps late it keeps 941 - 258
+- 28 = 655 ps for the wire and the flop. Note that a late SRAM clock adds to
+the 50 ps hold requirement at the SRAM inputs. The staging flops' clock to
+output at FF is 31 to 38 ps, so every SRAM input needs hold buffers in any
+case. They are counted in the size table, and area is kept free at the macro
+pin faces for them.
+
+The block has full scan with SDFHx* flops in 16 chains, each under about 550
+flops and stitched by location. Chains 0 to 14 (``scan_in[14:0]`` to
+``scan_out[14:0]``) carry the ``clk`` flops, about 7,450 / 15 = 497 each.
+Chain 15 carries the ``pclk`` flops, an estimated 150 in the APB block. The
+clock gates are ICGx*_ASAP7_75t cells whose SE pin is driven by ``scan_en``,
+so every gated flop shifts. The RTL ties ``scan_out`` low and leaves
+``scan_in`` unread, and the flow inserts the chains.
+
+
+Floorplan
+=========
+
+The first outline is about 240 x 190 um (section Derived sizes and margins).
+It is fixed at RTL freeze, with an aspect ratio between 1:1 and 1.6:1. The
+macros form two columns at the side edges and a pair at the north edge, with
+their pins facing the logic that uses them. All signal pins of a macro are on
+its west edge in orientation R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Pins face
+   * - ``u_sram_top_left_low``, ``u_sram_top_left_high``
+     - west edge, stacked from the north edge
+     - MY
+     - east
+   * - ``u_sram_top_right_low``, ``u_sram_top_right_high``
+     - east edge, stacked from the north edge
+     - R0
+     - west
+   * - ``u_sram_top_low``
+     - north edge, west of the channel
+     - MY
+     - east, into the channel
+   * - ``u_sram_top_high``
+     - north edge, east of the channel
+     - R0
+     - west, into the channel
+   * - ``u_sram_winner``
+     - south edge, beside the sequencer
+     - R0
+     - west
+
+The top pair leaves a channel of about 50 um between its pin faces and side
+gaps of about 28 um to the columns. Each top path's register-file half,
+staging buffers and lanes sit against its SRAM pins. The top path's share
+fills the channel and the area south of it.
+
+==================================  ==========================================================
+Logic                               Region
+==================================  ==========================================================
+Cost pins, skid input flops         the 22 um strip below the west column
+Left path                           about 45 x 45 um, east of the west column's foot
+Top-left and top-right paths        against the pin faces of their columns
+Top path                            the channel and the area south of it
+Sum and output registers            south of centre toward the east edge, ``dsp_`` pins below
+                                    the east column
+Sequencer, winner SRAM, APB block   the south edge, with the clock, reset and scan pins
+==================================  ==========================================================
+
+====================================================  ==========================================
+Pins                                                  Edge
+====================================================  ==========================================
+``cost_*`` (60)                                       west, below the west column
+``dsp_*`` (20)                                        east, below the east column
+``apb_*`` (78), ``clk``, ``pclk``, ``rst_n``,         south
+``presetn``, ``scan_*`` (33)
+====================================================  ==========================================
+
+Signals route on M1 to M7. M8 and M9 carry the SoC's supply and no signal.
+
+
+Power grid and IR drop
+======================
+
+The grid has rails on M1 and M2 along the cell rows, straps on M5 and M6 over
+the logic and the macros, M7 straps, and M8 and M9 straps on the SoC's pitch.
+The macros' supply pins are on M4 and are reached from the M5 straps above
+them.
+
+Static IR drop must stay within 3% of the supply on each rail. This is the
+block's own share, and the drop in the SoC grid above the feed points adds to
+it. The power assumed for the macros is 9 mW for each 256x256 SRAM and 2 mW
+for the 256x32, 56 mW in all, and the cells take their power from the
+activity of the bench's workload run. The two macro columns draw 18 mW each
+over 33 x 168 um, about 3.2 W/mm2, which is the densest load.
+
+The feed points are the M9 strap segments under the SoC's bump pads, on a 50 um
+pitch for each rail, with a line of each rail running over each macro column.
+IR drop is first run at the floorplan, with the macro power alone, and again
+at sign-off.
+
+
+Verification
+============
+
+The Python model in ``model/`` is the reference and is bit-exact. It writes
+the test vectors into ``tests/cases/CASE/``, and every file it writes says
+that it is generated. A case may hold several frames with one configuration,
+with their beats back to back.
+
+================  =================================================================
+File              Content, in hexadecimal
+================  =================================================================
+``config.hex``    six lines: W, H, P1, P2, number of beats, number of results
+``beats.hex``     one beat per line, 15 digits: bit 57 row end, bit 56 stripe,
+                  bits 55 to 0 ``cost_data``
+``results.hex``   one result per line, 5 digits: bit 17 row end, bit 16 stripe,
+                  bits 15 to 0 ``dsp_data``
+================  =================================================================
+
+The self-checking testbench drives the ports only and checks every result
+against the model. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its
+last line and has a watchdog.
+
+=======================  =====================================================================
+Run                      Content
+=======================  =====================================================================
+``test=workload``        Sustained full-stripe frames (W = 128) with both streams always
+                         ready. Prints ``FIGURE cycles_per_pixel`` and gives the activity
+                         for power.
+``test=sloped``          Sloped road surfaces, disparity growing with the row and across
+                         the columns, full stripes, several frames.
+``test=gaps``            Random one-cycle gaps inside pixels on a scene with positive
+                         left-path gradients.
+``test=backpressure``    Random ``dsp_ready`` low and random ``cost_valid`` gaps.
+``test=core_reset``      ``rst_n`` alone in mid-pixel, an APB access and a cost beat in the
+                         first cycle after, no restart from the old START, then COMMIT,
+                         START and a bit-exact frame.
+``test=apb_reset``       ``presetn`` alone in mid-frame with traffic staying bit-exact, an
+                         APB access in the first cycle after, a pending COMMIT dropped.
+``test=config``          Split writes with a late COMMIT, COMMIT while pending refused,
+                         frames with different W, H, P1 and P2.
+``test=apb_errors``      Every PSLVERR case, with the register left unchanged.
+``test=tag_error``       A beat dropped in mid-row and one dropped in a row's last pixel,
+                         TAG_ERROR, realignment and bit-exact rows after it.
+``test=small``           W = 3 with H = 1 and with more rows, and W = 128 with H = 1.
+=======================  =====================================================================
+
+The workload run counts the cycles from the first to the last accepted cost
+beat, both included, and divides them by the number of pixels (beats / 8).
+At full rate this is exactly 8.0, the limit. Throughout every run the bench
+asserts that no cost or APB transfer completes while the logic behind the port
+is in reset.
+
+Two assertions in the RTL cover what the bench cannot see. In the left path,
+chunk 0 of a pixel with a predecessor must find that stripe's gs updated
+since the previous pixel of the stripe finished, which holds the horizontal
+loop to at most 9 cycles. The top context words carry the column they came
+from in tag flops used only by the assertion, and at chunk 0 issue the tags
+must equal x-1, x and x+1 for every existing predecessor. Verilator runs them,
+and synthesis drops them.
+
+Scripts of the project cover the rest: the register-file report, the SLVT
+share, utilization, aspect ratio, pin sides, macro orientation, the scan shift
+through every chain, the absence of unknown control outputs after reset, and
+the loop depth.
+
+
+RTL freeze status
+=================
+
+RTL is not frozen yet. No synthesis, placement, IR or timing run has been made,
+so every size, area and margin above is a planning estimate. The outline, the
+lane count and the reset budgets are settled at RTL freeze, when the outline
+joins the sign-off limits.

@@ -1,0 +1,25 @@
+// Two-flop synchronizer
+
+module sgm_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  // capture, then settle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage1 <= '0;
+      q <= '0;
+    end else begin
+      stage1 <= d;
+      q <= stage1;
+    end
+  end
+
+endmodule
