@@ -140,12 +140,104 @@ def extremes(noise, config):
     return volume
 
 
+# steered sums
+
+def steered_volume(config, choose):
+    """Build a volume pixel by pixel in raster order. S(p,d) = 4 C(p,d) + T(p,d), where the carried
+    part T depends only on the predecessors, so choose(stripe, row, column, carried) can set each
+    sum from the pixel's own costs."""
+    width, height = config.width, config.height
+    volume = []
+    for stripe in range(model.STRIPES):
+        costs = [[[None] * width for _ in range(height)] for _ in model.PATHS]
+        winners = [[[None] * width for _ in range(height)] for _ in model.PATHS]
+        rows = []
+        for row in range(height):
+            pixels = []
+            for column in range(width):
+                # carried part of every path
+                steps = {}
+                carried = [0] * model.DISPARITIES
+                for path in model.PATHS:
+                    before = model.predecessor(path, column, row, width)
+                    if before is None:
+                        continue
+                    earlier = model.predecessor(path, before[0], before[1], width)
+                    gradient = 0
+                    if earlier is not None:
+                        gradient = model.clamp_gradient(
+                            winners[path][before[1]][before[0]] - winners[path][earlier[1]][earlier[0]]
+                        )
+                    steps[path] = (costs[path][before[1]][before[0]], gradient)
+                    step = model.path_step([0] * model.DISPARITIES, *steps[path], config.p1, config.p2)
+                    carried = [total + part for total, part in zip(carried, step)]
+
+                # own costs, then the path costs for the successors
+                cost = choose(stripe, row, column, carried)
+                for path in model.PATHS:
+                    if path in steps:
+                        values = model.path_step(cost, *steps[path], config.p1, config.p2)
+                    else:
+                        values = list(cost)
+                    costs[path][row][column] = values
+                    winners[path][row][column] = model.minimum_and_winner(values)[1]
+                pixels.append(cost)
+            rows.append(pixels)
+        volume.append(rows)
+    return volume
+
+
+def cost_reaching(target, carried):
+    return max(0, min(model.COST_MAX, -((carried - target) // 4)))
+
+
+def runner_up_511(noise, config):
+    # The minimum, 257 to 510, sits on lane 7 of a chunk, the lowest sum two or more disparities above
+    # it is 511 in the next chunk, and every other sum is at least 512. The sum block's register for the
+    # minimum above the winner still holds 1023 there, which differs from 511 only in bit 9.
+    def choose(stripe, row, column, carried):
+        chunk = 1 + (row + 3 * stripe + column // 4) % 7
+        winner = 8 * chunk - 1
+        cost = [cost_reaching(512 + noise.below(9), part) for part in carried]
+        cost[winner] = cost_reaching(400 + noise.below(40), carried[winner])
+        best = 4 * cost[winner] + carried[winner]
+        for neighbour in (winner - 1, winner + 1):
+            cost[neighbour] = cost_reaching(best + 16 + noise.below(16), carried[neighbour])
+
+        # 511 needs a carried part of 3 modulo 4
+        lanes = [d for d in range(winner + 2, winner + 9) if carried[d] % 4 == 3 and 3 <= carried[d] <= 511]
+        if lanes:
+            runner_up = lanes[noise.below(len(lanes))]
+            cost[runner_up] = (511 - carried[runner_up]) // 4
+        return cost
+
+    return steered_volume(config, choose)
+
+
+def sums_across_512(noise, config):
+    # The minimum has a large low byte, 0xC0 to 0xFF in the upper rows and 0x1C0 to 0x1FF in the lower
+    # ones, and the other sums are 512 or 768 and up with small low bytes, so the pairs differ in bit 9
+    # and their low bytes compare the other way. The disparity moves by exactly 2 per column, which the
+    # paths' gradients follow, so away from the first rows and columns nothing is carried at the minimum.
+    def choose(stripe, row, column, carried):
+        winner = 2 + 2 * column if stripe == 0 else 61 - 2 * column
+        winner = max(0, min(model.DISPARITIES - 1, winner))
+        lower = 2 * row >= config.height
+        cost = [cost_reaching((768 if lower else 512) + noise.below(9), part) for part in carried]
+        cost[winner] = cost_reaching((0x1C0 if lower else 0xC0) + noise.below(64), carried[winner])
+        return cost
+
+    return steered_volume(config, choose)
+
+
 SCENES = {
     "road_with_boxes": road_with_boxes,
     "sloped_road": sloped_road,
     "banked_road": banked_road,
     "rising_columns": rising_columns,
     "extremes": extremes,
+    "runner_up_511": runner_up_511,
+    "sums_across_512": sums_across_512,
 }
 
 
@@ -176,6 +268,10 @@ CASES = (
     # drop (frame, row, stripe, column, chunk) of one beat
     Case("tag_error_mid", default_config(64, 4), ("road_with_boxes", "sloped_road"), 109, (0, 1, 0, 21, 3)),
     Case("tag_error_row_end", default_config(64, 4), ("sloped_road", "road_with_boxes"), 110, (0, 2, 1, 63, 3)),
+    # W and H that set the register bits the other cases leave at 0
+    Case("size_w125_h2", model.Config(125, 2, 97, 127), ("banked_road", "road_with_boxes"), 111),
+    Case("size_w3_h63", model.Config(3, 63, 33, 71), ("road_with_boxes", "extremes"), 112),
+    Case("sums", model.Config(14, 7, 9, 128), ("runner_up_511", "sums_across_512"), 113),
 )
 
 

@@ -82,7 +82,7 @@ module sgm_lane (
   assign upper_sum = {2'b00, upper_cost} + {side_offset[8], side_offset};
 
   // clip at 255
-  // The P2 candidate is at most 255, so a larger candidate can never win.
+  // A larger candidate can never win against the P2 candidate, which is at most 255.
   assign center_clipped = (center_sum[9:8] != 2'b00) ? 8'hff : center_sum[7:0];
   assign lower_clipped = (lower_sum[9:8] != 2'b00) ? 8'hff : lower_sum[7:0];
   assign upper_clipped = (upper_sum[9:8] != 2'b00) ? 8'hff : upper_sum[7:0];
@@ -102,7 +102,8 @@ module sgm_lane (
 
   assign center_value = pred_absent[1] ? 8'hff : center_clipped;
 
-  // C + P2 is at most 255, so the low byte of the sum is exact
+  // form C + P2 from the two offsets
+  // The low byte is exact because C + P2 is at most 255.
   assign jump_value = 8'(min_plus_p2 + 9'(center_offset));
 
   always_ff @(posedge clk) begin

@@ -88,8 +88,8 @@ module sgm_path_min
   end
 
   // compare every pair of lanes
-  // Three compare-and-select levels in series do not fit the cycle, so every pair is
-  // compared at once and the winner is picked from the results.
+  // Every pair is compared at once and the winner is picked from the results, because
+  // three compare-and-select levels in series do not fit the cycle.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_cost[lane] = res_cost[lane*8 +: 8];

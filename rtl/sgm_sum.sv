@@ -151,7 +151,7 @@ module sgm_sum
   end
 
   // add the paths in pairs
-  // The four inputs come from four path regions, so the sum is split over two cycles.
+  // The sum is split over two cycles because its inputs come from four path regions.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
@@ -345,7 +345,7 @@ module sgm_sum
   end
 
   // shift out on a pop, then load the first free entry
-  // The sequencer holds one credit per entry, so a push always finds room.
+  // A push always finds room, since the sequencer holds one credit per entry.
   assign out_pop = queue_valid[0] && dsp_ready;
 
   always_comb begin

@@ -28,7 +28,7 @@ module mokolo_sgm_tb;
   // Bench sizes and limits
   localparam int MAX_BEATS = 1 << 20;
   localparam int MAX_RESULTS = 1 << 17;
-  localparam int MAX_CASES = 4;
+  localparam int MAX_CASES = 6;
   localparam int PRINT_LIMIT = 12;
   localparam int ERROR_LIMIT = 40;
   localparam int POLL_LIMIT = 64;
@@ -1110,8 +1110,10 @@ module mokolo_sgm_tb;
     check_tag_error("a beat dropped in the last pixel of a row");
   endtask
 
+  // Between them the cases set every bit of W and bits 0 to 5 of H, and sums holds crafted four-path
+  // sums on both sides of 512.
   task automatic run_small();
-    string names [3] = '{"small_w3_h1", "small_w3", "small_w128_h1"};
+    string names [6] = '{"small_w3_h1", "small_w3", "small_w128_h1", "size_w125_h2", "size_w3_h63", "sums"};
     int index;
 
     gap_mode = GAPS_NONE;

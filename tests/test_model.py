@@ -422,6 +422,79 @@ def test_committed_case_is_current(case, tmp_path):
         assert (summary["max_path"], summary["max_sum"]) == (model.PATH_MAX, model.SUM_MAX)
 
 
+def test_case_sizes_set_register_bits():
+    print("checking that the cases set every bit of W and bits 0 to 5 of H, with two frames where H does")
+    whole = [case for case in scenes.CASES if case.drop is None]
+    width_bits = 0
+    for case in whole:
+        width_bits |= case.config.width
+    assert width_bits == 0xFF
+    for bit in range(6):
+        print(f"  H bit {bit}: " + ", ".join(case.name for case in whole if case.config.height >> bit & 1))
+        assert any(case.config.height >> bit & 1 and len(case.scenes) >= 2 for case in whole)
+
+
+def four_path_sums(volume, config):
+    _, costs, _ = model.aggregate_frame(volume, config)
+    sums = {}
+    for stripe in range(model.STRIPES):
+        for row in range(config.height):
+            for column in range(config.width):
+                paths = [costs[stripe][path][row][column] for path in model.PATHS]
+                sums[stripe, row, column] = [sum(values[d] for values in paths) for d in range(model.DISPARITIES)]
+    return sums
+
+
+def runner_up_chunk(sums):
+    best = min(sums)
+    disparity = sums.index(best)
+    if disparity % model.LANES != model.LANES - 1 or disparity == model.DISPARITIES - 1:
+        return None
+    if not 257 <= best <= 510 or min(sums[disparity + 2:disparity + 9]) != 511:
+        return None
+    rest = sums[:max(0, disparity - 1)] + sums[disparity + 9:]
+    if rest and min(rest) < 512:
+        return None
+    return disparity // model.LANES + 1
+
+
+def straddling_sides(sums):
+    best = min(sums)
+    disparity = sums.index(best)
+    sides = set()
+    for d, value in enumerate(sums):
+        if value >> 9 and not best >> 9 and (value >> 8 & 1) == (best >> 8 & 1) and value & 0xFF <= best & 0xFF:
+            sides.add("before" if d < disparity else "after")
+    return best >> 8, disparity // model.LANES, sides
+
+
+def test_sums_case_straddles_512():
+    case = next(case for case in scenes.CASES if case.name == "sums")
+    volumes = scenes.case_volumes(case)
+    assert case.scenes == ("runner_up_511", "sums_across_512")
+
+    print("checking frame 0: minimum on lane 7 of chunk c-1, runner-up 511 in chunk c, the rest 512 and up")
+    found = {}
+    for sums in four_path_sums(volumes[0], case.config).values():
+        chunk = runner_up_chunk(sums)
+        if chunk is not None:
+            found[chunk] = found.get(chunk, 0) + 1
+    print(f"  pixels per chunk c: {dict(sorted(found.items()))}")
+    assert all(found.get(chunk, 0) >= 8 for chunk in range(1, model.CHUNKS))
+
+    print("checking frame 1: sums of 512 and up with the minimum's bit 8 and a low byte not above its own")
+    seen = {}
+    for sums in four_path_sums(volumes[1], case.config).values():
+        bit_8, chunk, sides = straddling_sides(sums)
+        for side in sides:
+            seen.setdefault((bit_8, side), set()).add(chunk)
+    for key in sorted(seen):
+        print(f"  minimum bit 8 = {key[0]}, such a sum {key[1]} it: minimum in chunks {sorted(seen[key])}")
+    for bit_8 in (0, 1):
+        for side in ("before", "after"):
+            assert len(seen.get((bit_8, side), ())) >= 4
+
+
 def test_no_unknown_cases():
     print("checking that tests/cases holds exactly the generated cases")
     present = sorted(path.name for path in CASES_DIR.iterdir() if path.is_dir())

@@ -1,0 +1,29 @@
+# deliberate test bug: the top path's register-file clock gates are bypassed, so its 1,024 entry flops run on clk
+# expected failure: python3 scripts/rf_report.py finds the gated share under 90%
+
+set database build/mokolo_sgm/3_place.odb
+read_db $database
+set block [ord::get_db_block]
+
+# move the loads of every gated clock of the top path's file onto the free-running clock
+set moved 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || ![string match u_path_top.u_rf.* [$gate getName]]} {
+        continue
+    }
+    set free [[$gate findITerm CLK] getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach pin [$gated getITerms] {
+        if {[$pin getInst] ne $gate} {
+            $pin disconnect
+            $pin connect $free
+            incr moved
+        }
+    }
+}
+if {$moved == 0} {
+    error "no register-file clock gate of the top path in $database"
+}
+
+write_db $database
+puts "$moved clock pins moved to the free-running clock"
