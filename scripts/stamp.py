@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+"""Content stamp of a flow stage.
+
+Writes STAMP only when the SHA-256 of the named files and settings differs
+from the one it holds, so make redoes a stage when its inputs change in
+content, not in date.
+"""
+
+import argparse
+import hashlib
+import pathlib
+import sys
+
+
+def digest(files, settings):
+    total = hashlib.sha256()
+    for name in files:
+        path = pathlib.Path(name)
+        if not path.is_file():
+            sys.exit(f"stamp: missing input {name}")
+        total.update(name.encode() + b"\0")
+        total.update(hashlib.sha256(path.read_bytes()).digest())
+    for item in settings:
+        total.update(b"setting\0" + item.encode() + b"\0")
+    return total.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("stamp")
+    parser.add_argument("files", nargs="*")
+    parser.add_argument("--setting", action="append", default=[])
+    args = parser.parse_args()
+
+    stamp = pathlib.Path(args.stamp)
+    value = digest(sorted(set(args.files)), args.setting) + "\n"
+    if stamp.is_file() and stamp.read_text() == value:
+        return
+    stamp.parent.mkdir(parents=True, exist_ok=True)
+    stamp.write_text(value)
+    print(f"stamp: {stamp.name} changed")
+
+
+if __name__ == "__main__":
+    main()
