@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(OPEN) flow/lib/floorplan.tcl flow/lib/s
 PLACE_INPUTS     := $(BUILD)/2_floorplan.odb $(OPEN) flow/lib/place.tcl flow/lib/scan.tcl \
                     flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/pictures.tcl
 
-.PHONY: all synth floorplan place ci-flow clean FORCE
+.PHONY: all synth floorplan place ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,6 +67,16 @@ ci-flow: $(BUILD)/3_place.odb
 	for mode in func shift; do \
 	    MODE=$$mode $(OPENROAD) -log $(BUILD)/ci_$$mode.log flow/lib/ci_checks.tcl || exit 1; \
 	done
+
+# continuous integration: model, bench and mutants, the flow through placement and its checks
+SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+ci:
+	$(PYTHON) -m pytest -q tests
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(MAKE) ci-flow
+	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/ci_early
+	$(PYTHON) scripts/check_floorplan.py
 
 clean:
 	rm -rf $(BUILD)

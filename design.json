@@ -18,16 +18,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "pclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "mokolo_sgm_tb",
-    "files": ["tb/mokolo_sgm_tb.sv"],
+    "files": [
+      "tb/mokolo_sgm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=sloped",
@@ -43,12 +65,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/sgm_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/mokolo_sgm/setup.tcl",
-    "sdc": ["constraints/mokolo_sgm.func.sdc", "constraints/mokolo_sgm.shift.sdc"]
+    "sdc": [
+      "constraints/mokolo_sgm.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": 8.0},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -176,3 +176,25 @@ in the run records.
        the next row runs without top predecessors.
      - ``test=tag_error`` (a beat dropped in mid-row and one in a row's last
        pixel)
+   * - R4
+     - The plan let the tree deliver the SRAM clocks about 40 ps late, to save
+       hold buffers at the SRAM inputs. A late SRAM clock does the opposite.
+       At FF a staging flop's data reaches the SRAM 31 to 38 ps after the
+       flops' clock, so with the SRAM clock 40 ps late every input misses its
+       50 ps hold by 50 to 60 ps, and the read paths lose the same 40 ps.
+     - minor
+     - The SRAM clocks hang on the register tree on a branch that arrives
+       about 40 ps early. Hold at the SRAM inputs then needs few buffers, and
+       the read paths gain the time.
+     - Hold at FF after the clock tree, with the count of hold buffers at
+       SRAM inputs in the run records
+   * - R5
+     - The plan sized the scan chains from an estimate of 7,600 flops. The
+       placed netlist has 9,643, because the two-stage min-plus registers its
+       candidates in every lane and the sum is pipelined over five stages. 15
+       chains on ``clk`` then hold 635 to 637 flops against the plan's 550.
+     - minor
+     - The limit is 640 flops a chain, which keeps 16 chains and the port
+       list. A shift then takes 640 cycles, 6.4 us at 100 MHz.
+     - The floorplan check (chains, lengths, clocks), the scan shift
+       simulation through every chain

@@ -458,8 +458,12 @@ Cycles   11    10    8     8     7
 Only 8 to 10 keep a pixel within eight cycles. Nine lanes cost a ninth more
 lane area for no gain. Ten lanes shorten the horizontal loop to eight cycles,
 which leaves one cycle of margin, and need the skid buffer to regroup beats of
-eight costs into chunks of ten. LANES = 8 is planned, and trial synthesis may
-move it within 8 to 10.
+eight costs into chunks of ten. LANES = 8 is kept after trial synthesis. The
+first synthesis of the full RTL gave 36,354 cells, and the placed design grew
+to 48,271 after the clock tree and its repair, the nearest of the three
+choices to the estimate of 50,000. Nine or ten lanes would add a ninth or a
+quarter of the lane and window logic, about 4,000 to 9,000 cells, without a
+faster pixel, because the cost stream brings eight costs a cycle.
 
 
 Derived sizes and margins
@@ -594,22 +598,23 @@ Every crossing keeps a maximum-delay bound in the constraints rather than a
 false path.
 
 The SRAM clock pins hang on the register tree and have no tree of their own.
-The tree may deliver them up to about 40 ps late, which the read paths allow.
-A read leaves the SRAM 218 ps after its clock and must reach the register
-file's fill flops in the next cycle, so even at 40 ps late it keeps 941 - 258
-- 28 = 655 ps for the wire and the flop. Note that a late SRAM clock adds to
-the 50 ps hold requirement at the SRAM inputs. The staging flops' clock to
-output at FF is 31 to 38 ps, so every SRAM input needs hold buffers in any
-case. They are counted in the size table, and area is kept free at the macro
-pin faces for them.
+They are taken from a branch that arrives about 40 ps before the mean of the
+flops. A staging flop's data leaves it 31 to 38 ps after its clock at FF, so
+with the SRAM clock early the 50 ps hold at the SRAM inputs needs few or no
+buffers. A read leaves the SRAM 218 ps after its clock and must reach the
+register file's fill flops in the next cycle, which leaves 941 - 218 - 28 =
+695 ps plus the 40 ps of lead for the wire and the flop. Writes lose the same
+40 ps of setup, which the staging flops next to the pin faces allow.
 
-The block has full scan with SDFHx* flops in 16 chains, each under about 550
-flops and stitched by location. Chains 0 to 14 (``scan_in[14:0]`` to
-``scan_out[14:0]``) carry the ``clk`` flops, about 7,450 / 15 = 497 each.
-Chain 15 carries the ``pclk`` flops, an estimated 150 in the APB block. The
-clock gates are ICGx*_ASAP7_75t cells whose SE pin is driven by ``scan_en``,
-so every gated flop shifts. The RTL ties ``scan_out`` low and leaves
-``scan_in`` unread, and the flow inserts the chains.
+The block has full scan with SDFHx* flops in 16 chains, stitched by location.
+Chains 0 to 14 (``scan_in[14:0]`` to ``scan_out[14:0]``) carry the ``clk``
+flops and chain 15 the ``pclk`` flops of the APB block. Each chain holds at
+most 640 flops. The placed netlist has 9,643 flops, 9,531 on ``clk``, so the
+``clk`` chains hold 635 to 637 and chain 15 holds 112. An SDFH flop has only
+an inverting output, so every stage of a chain inverts. The clock gates are
+ICGx*_ASAP7_75t cells whose SE pin is driven by ``scan_en``, so every gated
+flop shifts. The RTL ties ``scan_out`` low and leaves ``scan_in`` unread, and
+the flow inserts the chains.
 
 
 Floorplan
@@ -682,7 +687,11 @@ Power grid and IR drop
 ======================
 
 The grid has rails on M1 and M2 along the cell rows, straps on M5 and M6 over
-the logic and the macros, M7 straps, and M8 and M9 straps on the SoC's pitch.
+the logic and the macros, M7 straps every 10.8 um, M8 straps at half the SoC's
+bump pitch (25 um for each rail) and M9 straps on the bump pitch. At the full
+bump pitch on M8 the drop at the floorplan was 5.3% on VDD and 6.5% on VSS,
+because a macro column's current had to run up to 25 um along M7 to an M8
+strap of its rail.
 The macros' supply pins are on M4 and are reached from the M5 straps above
 them.
 
@@ -742,7 +751,10 @@ Run                      Content
 ``test=apb_errors``      Every PSLVERR case, with the register left unchanged.
 ``test=tag_error``       A beat dropped in mid-row and one dropped in a row's last pixel,
                          TAG_ERROR, realignment and bit-exact rows after it.
-``test=small``           W = 3 with H = 1 and with more rows, and W = 128 with H = 1.
+``test=small``           W = 3 with H = 1, 6 and 63, W = 125 and W = 128 with small H, so
+                         that every bit of W and the low six bits of H are used, and a
+                         crafted scene whose sums above 512 meet a minimum with larger
+                         low bits.
 =======================  =====================================================================
 
 The workload run counts the cycles from the first to the last accepted cost

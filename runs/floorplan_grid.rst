@@ -1,7 +1,9 @@
 Power grid and drop at the floorplan
 ====================================
 
-These runs settled the die margin and the M8 strap pitch. Each loads the six
+These runs settled the die margin and the M8 strap pitch. The trials ran on
+the RTL and scripts of the afternoon, on top of commit 2d35663, and the final
+grid is the one committed in 8e710a9. Each loads the six
 256x256 SRAMs at 9 mW and the 256x32 at 2 mW, 56 mW in all, feeds each rail
 at its M9 straps under 16 um bump pads on a 50 um pitch, and reads the drop
 at 0.70 V. Standard cells draw nothing at the floorplan.

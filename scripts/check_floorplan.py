@@ -25,7 +25,8 @@ TOP_SIGNAL_METAL = 7
 SUPPLY_METALS = ("M8", "M9")
 CHAINS = 16
 CHAIN_CLOCKS = ["clk"] * 15 + ["pclk"]
-CHAIN_LIMIT = 550
+# The specification, section Clocks and scan, sets the chain limit from the placed flop count.
+CHAIN_LIMIT = 640
 SYNC_FIRST_STAGE = "*_sync.stage1*"
 
 PIN_SIDES = [

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Content stamp of a flow stage.
-
-Writes STAMP only when the SHA-256 of the named files and settings differs
-from the one it holds, so make redoes a stage when its inputs change in
-content, not in date.
-"""
+"""Content stamp of a flow stage."""
 
 import argparse
 import hashlib
@@ -26,12 +21,14 @@ def digest(files, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("stamp")
     parser.add_argument("files", nargs="*")
     parser.add_argument("--setting", action="append", default=[])
     args = parser.parse_args()
 
+    # Leave an unchanged stamp alone, so that its date, which make reads, moves only
+    # when the content of the stage's inputs does.
     stamp = pathlib.Path(args.stamp)
     value = digest(sorted(set(args.files)), args.setting) + "\n"
     if stamp.is_file() and stamp.read_text() == value:

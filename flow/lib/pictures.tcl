@@ -34,11 +34,11 @@ set channel_mouth [microns_of [list [$west_sram xMin] $mouth [$east_sram xMax] $
 # draw the placed block without the supply grid
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $whole -resolution 0.2 $out/3_place.png
+save_image -area $whole -resolution 0.25 $out/3_place.png
 
 # draw the routing congestion over the channel
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -area $view -resolution 0.1 $out/3_place_channel_congestion.png
+save_image -area $view -resolution 0.15 $out/3_place_channel_congestion.png
 gui::dump_heatmap Routing $out/3_place_congestion.csv
 
 # sum up the usage in the channel and at its mouth

@@ -76,20 +76,21 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set m7_pitch 10.8
 set m8_pitch 25.0
-set supply_voltage 0.70
 set ir_limit_pct 3.0
+
+# Drop is read at the typical supply, as sign-off reads it.
+set supply_voltage 0.70
 set macro_power_w {fakeram7_256x256 0.009 fakeram7_256x32 0.002}
 
 # placement
 set place_density 0.60
 set setup_margin_ps 0
-set hold_margin_ps 0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
 # scan
 set scan_chains 16
 set scan_chain_clocks {clk 15 pclk 1}
-set scan_max_flops 550
+set scan_max_flops 640
 set scan_flop_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_stage *.stage1*

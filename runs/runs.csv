@@ -1,0 +1,6 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+first_synthesis,synth,,,,,,5659,36354,2d35663+
+floorplan_grid_m8_50,floorplan,,,,,,6533,36676,2d35663+
+floorplan_grid_m8_25,floorplan,,,,,,6477,36546,8e710a9
+first_place_scan_en_470,place,-664.7,-2478123.8,,,,,,183803c+
+first_place,place,10.6,0,-11.3,0,,6713,37572,8e710a9
