@@ -780,7 +780,8 @@ the loop depth.
 RTL freeze status
 =================
 
-RTL is not frozen yet. No synthesis, placement, IR or timing run has been made,
-so every size, area and margin above is a planning estimate. The outline, the
-lane count and the reset budgets are settled at RTL freeze, when the outline
-joins the sign-off limits.
+RTL is not frozen yet. The full RTL has been synthesized, placed and taken
+through the clock tree, and the run records give the measured sizes, timing
+and drop of each run. The sizes and margins in this specification that no
+run has measured yet are planning estimates. The outline and the reset
+budgets are settled at RTL freeze, when the outline joins the sign-off limits.

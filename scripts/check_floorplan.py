@@ -174,6 +174,7 @@ def check_macros(check, block, settings):
             m4_tracks = set(grid.getGridY())
     if not check.expect(m4_tracks, "M4 track grid present"):
         return macros
+    m4_pitch = min(b - a for a, b in zip(sorted(m4_tracks), sorted(m4_tracks)[1:]))
 
     for role, (orientation, face, edge) in MACRO_PLAN.items():
         inst = macros[role]
@@ -194,7 +195,9 @@ def check_macros(check, block, settings):
         elif edge == "east":
             flush = 0 <= core.xMax() - box.xMax() < site
         elif edge == "south":
-            flush = box.yMin() == core.yMin()
+            # The south edge lies half an M4 track off the track grid, so a macro there
+            # sits up to one track above it, which leaves no room for a row.
+            flush = 0 <= box.yMin() - core.yMin() < m4_pitch
         else:
             flush = box.yMax() == core.yMax()
         if role.endswith("_high") and role.startswith(("top_left", "top_right")):

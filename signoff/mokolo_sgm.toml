@@ -103,3 +103,10 @@ name = "loop_extra_stages"
 build = "tclsh tests/faults/loop_extra_stages.tcl"
 command = "python3 scripts/loop_depth.py"
 says = "FAIL: horizontal loop has 10 register stages"
+
+[[fault]]
+name = "floorplan_macro_flipped"
+build = "openroad -exit -no_init tests/faults/floorplan_macro_flipped.tcl"
+command = "python3 scripts/check_floorplan.py"
+says = "FAIL: u_sram_top_left_low.u_ram orientation R0 is MY"
+needs = ["build/mokolo_sgm/2_floorplan.odb", "build/mokolo_sgm/3_place.odb", "build/mokolo_sgm/scan_chains.tsv"]

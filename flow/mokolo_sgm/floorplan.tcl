@@ -102,7 +102,9 @@ set placements [list \
 
 # put the winner SRAM at the south edge beside the centre, facing west
 set winner_x [expr {$margin + round(($width / 2) / $site_width) * $site_width}]
-lappend placements $winner_sram $winner_x $margin R0
+# Lift it onto the M4 track grid, since the core's south edge lies half a track off it.
+set winner_y [expr {ceil($margin / 0.048 - 1e-6) * 0.048}]
+lappend placements $winner_sram $winner_x $winner_y R0
 
 # place the SRAMs
 foreach {inst x y orientation} $placements {
