@@ -82,4 +82,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
--include flow/backend.mk
+include flow/backend.mk
