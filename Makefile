@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(OPEN) flow/lib/floorplan.tcl flow/lib/s
 PLACE_INPUTS     := $(BUILD)/2_floorplan.odb $(OPEN) flow/lib/place.tcl flow/lib/scan.tcl \
                     flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/pictures.tcl
 
-.PHONY: all synth floorplan place ci-flow ci clean FORCE
+.PHONY: all synth floorplan place ci-flow ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -77,6 +77,16 @@ ci:
 	$(MAKE) ci-flow
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/ci_early
 	$(PYTHON) scripts/check_floorplan.py
+
+# whole sign-off from the sources: every stage to GDS, the views, the project's scripts, then the command
+signoff: $(BUILD)/6_final.odb views
+	$(PYTHON) scripts/check_floorplan.py
+	$(PYTHON) scripts/rf_report.py
+	$(PYTHON) scripts/slvt_share.py
+	$(PYTHON) scripts/loop_depth.py
+	$(PYTHON) scripts/xprop_sim.py
+	$(PYTHON) scripts/scan_shift.py
+	$(SIGNOFF) --out build/signoff/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)

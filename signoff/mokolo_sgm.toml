@@ -63,8 +63,26 @@ reason = "core acknowledges, the tag-error request and the CONFIGURED, RUNNING a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.transfer_width", "u_regs.transfer_height", "u_regs.transfer_p1", "u_regs.transfer_p2"]
-reason = "transfer registers, loaded at COMMIT before the request rises and held until the handshake ends; the core samples them only on a take that follows the synchronized request"
+from = ["u_regs.transfer_width[*]_reg", "u_regs.transfer_height[*]_reg", "u_regs.transfer_p1[*]_reg", "u_regs.transfer_p2[*]_reg"]
+to = ["u_regs.cfg_width[*]_reg", "u_regs.cfg_height[*]_reg", "u_regs.cfg_p1[*]_reg", "u_regs.cfg_p2[*]_reg"]
+gated_by = ["u_regs.u_commit_request_sync.stage1_reg"]
+reason = "transfer registers, loaded at COMMIT before the request rises and held until the handshake ends; the core copy loads them only on a take that follows the synchronized request"
+
+# register map
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies above bit 15, so these write-data bits are ignored as the register map says"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata"]
+reason = "read-data bits that are zero in every register and in the ID value read 0 as the register map says"
+
+[[allow]]
+what = "constant_output"
+names = ["dsp_data[6]", "dsp_data[7]"]
+reason = "bits 7 and 6 of a result word are zero above the 6-bit disparity, as the interface gives the word"
 
 # project checks, each seen to fail once
 [[fault]]
