@@ -603,7 +603,7 @@ flops. A staging flop's data leaves it 31 to 38 ps after its clock at FF, so
 with the SRAM clock early the 50 ps hold at the SRAM inputs needs few or no
 buffers. A read leaves the SRAM 218 ps after its clock and must reach the
 register file's fill flops in the next cycle, which leaves 941 - 218 - 28 =
-695 ps plus the 40 ps of lead for the wire and the flop. Writes lose the same
+695 ps plus the 40 ps by which the SRAM clock is early, for the wire and the flop. Writes lose the same
 40 ps of setup, which the staging flops next to the pin faces allow.
 
 The block has full scan with SDFHx* flops in 16 chains, stitched by location.

@@ -1,4 +1,4 @@
-# Common check helpers
+# Common check routines
 
 import os
 import pathlib
