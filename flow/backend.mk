@@ -6,7 +6,7 @@ export KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # stage inputs
 FIGURES      := flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/stage_figures.tcl
 CTS_INPUTS   := $(BUILD)/3_place.odb $(OPEN) $(FIGURES) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
-ROUTE_INPUTS := $(BUILD)/4_cts.odb $(OPEN) $(FIGURES) flow/lib/route.tcl
+ROUTE_INPUTS := $(BUILD)/4_cts.odb $(OPEN) $(FIGURES) flow/lib/route.tcl flow/lib/hold_eco.tcl
 FINAL_INPUTS := $(BUILD)/5_route.odb $(OPEN) flow/lib/checks.tcl flow/lib/finish.tcl scripts/stream_gds.py
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.sdc $(SETUP) flow/lib/views.tcl
 
@@ -26,12 +26,13 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -log $(BUILD)/4_cts.log flow/lib/cts.tcl
 	mv $@.tmp $@
 
-# global route, repair on its wires and detailed route
+# global route, repair on its wires, detailed route and hold repair on the routed wires
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(ROUTE_INPUTS) --setting threads=$(THREADS)
 
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/5_route.log flow/lib/route.tcl
+	$(OPENROAD) -log $(BUILD)/5_route_hold.log flow/lib/hold_eco.tcl
 	mv $@.tmp $@
 
 # fill, supply checks, netlist, constraints and GDS

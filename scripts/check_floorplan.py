@@ -21,6 +21,9 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT_RANGE = (1.0, 1.6)
 CHANNEL_UM = 50.0
 CHANNEL_TOLERANCE_UM = 1.0
+# Each column's lower SRAM stands ten M4 pitches below the upper one, so that the upper
+# SRAM's lowest pin keeps its spacing from the lower SRAM's edge.
+STACK_GAP_UM = 0.48
 TOP_SIGNAL_METAL = 7
 SUPPLY_METALS = ("M8", "M9")
 CHAINS = 16
@@ -202,8 +205,9 @@ def check_macros(check, block, settings):
             flush = box.yMax() == core.yMax()
         if role.endswith("_high") and role.startswith(("top_left", "top_right")):
             upper = macros[role.replace("_high", "_low")].getBBox()
-            check.expect(box.yMax() == upper.yMin() and box.xMin() == upper.xMin(),
-                         f"{name} is stacked right under its pair")
+            gap = um(block, upper.yMin() - box.yMax())
+            check.expect(abs(gap - STACK_GAP_UM) < 1e-6 and box.xMin() == upper.xMin(),
+                         f"{name} stands {gap:.3f} um under its pair, planned {STACK_GAP_UM} um")
         elif edge in ("west", "east"):
             check.expect(box.yMax() == core.yMax(), f"{name} is flush with the north edge")
         check.expect(flush, f"{name} is flush with the {edge} edge of the core")

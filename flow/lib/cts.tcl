@@ -18,10 +18,10 @@ global_connect
 detailed_placement
 
 # Port budgets count from the mean clock arrival once the tree exists, so the
-# constraints are read again.
+# constraints are read again, on estimated wires.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $flow_sdc
-estimate_parasitics -placement
 
 proc sram_inputs {} {
     set pins {}
@@ -71,7 +71,7 @@ proc hold_buffers_at {pins} {
 
 # figures before repair
 set sram_pins [sram_inputs]
-set before [stage_figures 4_cts_before [dict create sram_hold_misses [hold_misses $sram_pins]]]
+stage_figures 4_cts_before [dict create sram_hold_misses [hold_misses $sram_pins]]
 
 # repair setup at SS and hold at FF
 progress "repairing setup"

@@ -49,7 +49,9 @@ exec $::env(KLAYOUT_PYTHON) scripts/stream_gds.py {*}$stream_arguments >@ stdout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out/6_final.spef
-read_spef $out/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/6_final.spef
+}
 set ::clock_tree_built 1
 read_constraints [dict get $mode_sdcs func]
 write_sdc -no_timestamp -digits 3 $out/6_final.sdc

@@ -58,16 +58,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-progress [format "cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%" \
-    $cell_area $macro_area $core_area [expr {100 * $utilization}]]
-
-# choose the outline
-set core_top [expr {round(($margin + sqrt($core_area / $aspect_ratio)) / $height_grid) * $height_grid}]
-set height [expr {$core_top - $margin}]
-set width [expr {round($core_area / $height / $site_width) * $site_width}]
+set core_top [expr {$margin + $core_height}]
+set width $core_width
+set height $core_height
 set aspect [expr {$width / $height}]
-progress [format "core %.3f x %.3f um, aspect %.2f" $width $height $aspect]
+progress [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, aspect %.2f, utilization %.1f%%" \
+    $cell_area $macro_area $width $height $aspect [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+if {abs($core_top / $height_grid - round($core_top / $height_grid)) > 1e-6} {
+    error "core top $core_top is off the [format %.2f $height_grid] um grid"
+}
 if {$aspect < 1.0 || $aspect > 1.6} {
     error "aspect $aspect is outside 1 to 1.6"
 }
@@ -82,7 +81,7 @@ source $kit/openRoad/make_tracks.tcl
 # stack the column SRAMs under the top row
 # The east column leaves less than a site to the core's east edge, so no row fits there.
 set top_y [expr {$core_top - $sram_height}]
-set low_y [expr {$top_y - $sram_height}]
+set low_y [expr {$top_y - $sram_height - $sram_stack_gap}]
 set east_x [expr {$margin + [snap_down [expr {$width - $sram_width}] $site_width]}]
 set strip_top [expr {$low_y - $macro_halo}]
 set pair_x [expr {$margin + round((($width - $channel_width) / 2 - $sram_width) / $site_width) * $site_width}]

@@ -60,10 +60,17 @@ set mode_sdcs {func constraints/mokolo_sgm.func.sdc shift constraints/mokolo_sgm
 
 # floorplan
 set site asap7sc7p5t
-set utilization 0.53
-set aspect_ratio 1.26
+# The outline is fixed at RTL freeze. The trial netlist sized it at 53% utilization
+# and an aspect of about 1.26 (specification, Floorplan); the floorplan now only
+# reports the utilization that the netlist gives in it.
+set core_width 235.440
+set core_height 189.000
 set channel_width 50.0
 set macro_halo 2.0
+# The lower SRAM of each column stands ten M4 pitches below the upper one. Stacked flush,
+# the upper SRAM's lowest pin met the lower SRAM's edge, and the route left an M4
+# spacing marker at both joins.
+set sram_stack_gap 0.48
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
