@@ -68,12 +68,12 @@ ci-flow: $(BUILD)/3_place.odb
 	    MODE=$$mode $(OPENROAD) -log $(BUILD)/ci_$$mode.log flow/lib/ci_checks.tcl || exit 1; \
 	done
 
-# continuous integration: model, bench and mutants, the flow through placement and its checks
+# continuous integration: model, bench, mutants and coverage, the flow through placement and its checks
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 ci:
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/ci_early
 	$(PYTHON) scripts/check_floorplan.py
@@ -86,7 +86,7 @@ signoff: $(BUILD)/6_final.odb views
 	$(PYTHON) scripts/loop_depth.py
 	$(PYTHON) scripts/xprop_sim.py
 	$(PYTHON) scripts/scan_shift.py
-	$(SIGNOFF) --out build/signoff/$(DESIGN)
+	$(SIGNOFF) --record --out build/signoff/$(DESIGN)
 
 clean:
 	rm -rf $(BUILD)

@@ -84,6 +84,12 @@ what = "constant_output"
 names = ["dsp_data[6]", "dsp_data[7]"]
 reason = "bits 7 and 6 of a result word are zero above the 6-bit disparity, as the interface gives the word"
 
+# coverage
+[[coverage.exclude]]
+module = "sgm_sum"
+text = ["if (!not_above_sum(after_value, but_first))"]
+reason = "the arm runs only when the best sum is lane 7 of the previous chunk, where after_value holds the no-value code 1023; a sum of four 8-bit path costs is at most 1020, so but_first is always below it and the else arm is never taken"
+
 # project checks, each seen to fail once
 [[fault]]
 patch = "tests/faults/model_confidence_neighbours.patch"

@@ -41,6 +41,14 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod $de
 progress "units: [join $units {, }]"
 flatten
 
+# map arrays to flops, one element per word
+# The memory pass inside synth joins the write ports of lanes into wide words, so that
+# u_sum.pair_left[1] would hold lanes 4 to 7 under the name of the RTL's lane 1. Mapping
+# here, without widening, keeps the RTL's element names on the flops.
+progress "mapping arrays"
+yosys proc
+memory -nowiden
+
 # run generic synthesis
 progress "generic synthesis"
 synth -top $design -noabc -run begin:check
