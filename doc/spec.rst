@@ -654,6 +654,10 @@ its west edge in orientation R0.
      - R0
      - west
 
+Each column's lower macro stands 0.48 um (ten M4 pitches) below the upper
+one. Stacked flush, the upper macro's lowest pin lies at the lower macro's
+edge, and the router left an M4 spacing marker at each join.
+
 The top pair leaves a channel of about 50 um between its pin faces and side
 gaps of about 28 um to the columns. Each top path's register-file half,
 staging buffers and lanes sit against its SRAM pins. The top path's share
@@ -780,8 +784,17 @@ the loop depth.
 RTL freeze status
 =================
 
-RTL is not frozen yet. The full RTL has been synthesized, placed and taken
-through the clock tree, and the run records give the measured sizes, timing
-and drop of each run. The sizes and margins in this specification that no
-run has measured yet are planning estimates. The outline and the reset
-budgets are settled at RTL freeze, when the outline joins the sign-off limits.
+The RTL is frozen. The files in ``rtl/`` are those of commit ``183803c``,
+which the first whole sign-off run took through every stage. From the freeze
+on, an RTL change needs a reason from a report, a review finding or a failing
+test, and CI runs the coverage check.
+
+The outline is fixed with the RTL. The core is 235.44 x 189.0 um (aspect
+1.25) and the die 237.60 x 191.16 um, with the utilization at the floorplan
+at 53.0% for the netlist of the freeze. The floorplan stage takes the outline
+from its settings and no longer sizes it from the cell area, and the
+floorplan check fails on any other core. The reset budgets stay as section
+Timing targets gives them (470 ps for ``rst_n``, 2 ns for ``presetn``). The
+outline is held by the floorplan check, since the sign-off limits have no
+entry for it.
+

@@ -18,6 +18,8 @@ import odb
 # targets of the specification
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
+# The specification, section Floorplan, fixes the core outline at RTL freeze.
+CORE_UM = (235.44, 189.0)
 ASPECT_RANGE = (1.0, 1.6)
 CHANNEL_UM = 50.0
 CHANNEL_TOLERANCE_UM = 1.0
@@ -54,7 +56,7 @@ MACRO_PLAN = {
     "winner": ("R0", "west", "south"),
 }
 
-SETTINGS = ["utilization", "macro_masters", "macro_halo", "pin_face_depth", "pin_face_density",
+SETTINGS = ["core_width", "core_height", "macro_masters", "macro_halo", "pin_face_depth", "pin_face_density",
             "signal_layers", "clock_layers", "scan_chains", "scan_chain_clocks",
             "scan_max_flops", "sync_first_stage", "channel_width"]
 
@@ -75,8 +77,9 @@ def utilization(block):
 
 def check_settings(check, settings):
     check.say("flow settings")
-    check.expect(float(settings["utilization"][0]) == UTILIZATION,
-                 f"utilization setting {settings['utilization'][0]} is the specification's {UTILIZATION}")
+    outline = (float(settings["core_width"][0]), float(settings["core_height"][0]))
+    check.expect(outline == CORE_UM,
+                 f"core setting {outline[0]} x {outline[1]} um is the fixed {CORE_UM[0]} x {CORE_UM[1]} um")
     check.expect(float(settings["channel_width"][0]) == CHANNEL_UM,
                  f"channel setting {settings['channel_width'][0]} um is {CHANNEL_UM:.0f} um")
     for name in ("signal_layers", "clock_layers"):
@@ -105,6 +108,8 @@ def check_outline(check, block, floorplan_block):
               f"{um(block, core.dy()):.3f} um")
     check.expect(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
                  f"outline aspect {aspect:.3f} lies within {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    core_um = (round(um(block, core.dx()), 3), round(um(block, core.dy()), 3))
+    check.expect(core_um == CORE_UM, f"core {core_um[0]} x {core_um[1]} um is the fixed outline")
 
     # The target holds at the floorplan, before placement adds buffers, so a placed
     # database is judged by its own floorplan database and must keep its core.
