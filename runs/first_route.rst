@@ -39,8 +39,8 @@ Fix
 The winner SRAM must sit at a y that is a multiple of 0.048 um. A trial
 floorplan placed it at 1.104 um, the next such value above the core edge, in
 a scratch copy of the floorplan script. No pin was then off the grid, and the
-same flow routed through (``full_flow``). The floorplan script, which this
-stage does not own, still places it at 1.08 um.
+same flow routed through to the database of ``first_signoff``. The floorplan
+now places it so (commit 5b1c9fb).
 
 What is unchecked
 -----------------

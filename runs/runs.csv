@@ -5,3 +5,5 @@ floorplan_grid_m8_25,floorplan,,,,,,6477,36546,8e710a9
 first_place_scan_en_470,place,-664.7,-2478123.8,,,,,,183803c+
 first_place,place,10.6,0,-11.3,0,,6713,37572,8e710a9
 first_signoff,signoff,40.5,0,-2.4,0,2,7570,48007,9238dbf+
+routed_hold_fifth,signoff,44.4,0,-5.0,0,0,7519,47276,5269e74+
+routed_hold_sixth,signoff,74.1,0,4.1,0,0,7521,47296,5269e74+
