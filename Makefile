@@ -85,7 +85,7 @@ signoff: $(BUILD)/6_final.odb views
 	$(PYTHON) scripts/slvt_share.py
 	$(PYTHON) scripts/loop_depth.py
 	$(PYTHON) scripts/xprop_sim.py
-	$(PYTHON) scripts/scan_shift.py
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.odb --chains $(BUILD)/4_cts_scan_chains.tsv
 	$(SIGNOFF) --record --out build/signoff/$(DESIGN)
 
 clean:

@@ -25,6 +25,7 @@ Liberty            timing models at SS and at FF, each written in its own sessio
 Verilog            the final netlist, with scan chains and clock tree
 SPEF               parasitics at each corner, from the platform's extraction rules
 SDC                the functional and the shift constraints
+Scan chains        every chain's flops in shift order, as the final netlist has them
 =================  ===============================================================
 
 The Liberty views are written from constraints without a driving cell on the
@@ -91,8 +92,11 @@ The block has full scan in 16 chains. Chains 0 to 14 shift on ``clk`` and
 chain 15 on ``pclk``, each from ``scan_in[i]`` to ``scan_out[i]``. In shift
 mode both clocks run at 10 ns with ``scan_en`` at 1. Each flop of a chain
 inverts, so a chain of odd length returns the complement of what was shifted
-in. ``build/mokolo_sgm/scan_chains.tsv`` lists the order of every chain for
-the SoC's test program.
+in. The view ``mokolo_sgm_scan_chains.tsv`` lists every chain's flops in
+shift order for the SoC's test program. The clock tree stage writes it, since
+it orders the chains again along the tree, and the placement stage's order
+(``scan_chains.tsv`` in the build folder) does not hold for the final
+netlist.
 
 Starting the block
 ==================

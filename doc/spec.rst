@@ -606,7 +606,7 @@ register file's fill flops in the next cycle, which leaves 941 - 218 - 28 =
 695 ps plus the 40 ps by which the SRAM clock is early, for the wire and the flop. Writes lose the same
 40 ps of setup, which the staging flops next to the pin faces allow.
 
-The block has full scan with SDFHx* flops in 16 chains, stitched by location.
+The block has full scan with SDFHx* flops in 16 chains.
 Chains 0 to 14 (``scan_in[14:0]`` to ``scan_out[14:0]``) carry the ``clk``
 flops and chain 15 the ``pclk`` flops of the APB block. Each chain holds at
 most 640 flops. The placed netlist has 9,643 flops, 9,531 on ``clk``, so the
@@ -615,6 +615,14 @@ an inverting output, so every stage of a chain inverts. The clock gates are
 ICGx*_ASAP7_75t cells whose SE pin is driven by ``scan_en``, so every gated
 flop shifts. The RTL ties ``scan_out`` low and leaves ``scan_in`` unread, and
 the flow inserts the chains.
+
+The chains are stitched by location at placement and ordered again once the
+clock tree is built. Each chain keeps its flops, its clock, its ports and its
+end flops, and the flops between are grouped by the clock gate above them and
+then by the leaf net at their clock pins. Neighbours on one leaf net share the
+tree above it, so their shift paths meet hold without buffers. A
+synchronizer's first stage always shifts straight into its second stage, so
+no chain ends on a first stage.
 
 
 Floorplan

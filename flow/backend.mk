@@ -5,7 +5,8 @@ export KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # stage inputs
 FIGURES      := flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/stage_figures.tcl
-CTS_INPUTS   := $(BUILD)/3_place.odb $(OPEN) $(FIGURES) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
+CTS_INPUTS   := $(BUILD)/3_place.odb $(BUILD)/scan_chains.tsv $(OPEN) $(FIGURES) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl \
+                flow/$(DESIGN)/clock.tcl
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(OPEN) $(FIGURES) flow/lib/route.tcl flow/lib/hold_eco.tcl
 FINAL_INPUTS := $(BUILD)/5_route.odb $(OPEN) flow/lib/checks.tcl flow/lib/finish.tcl scripts/stream_gds.py
 VIEWS_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.sdc $(SETUP) flow/lib/views.tcl
@@ -16,7 +17,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds \
-       $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc
+       $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_scan_chains.tsv
 
 # clock trees, SRAM clocks and timing repair
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
@@ -25,6 +26,8 @@ $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -log $(BUILD)/4_cts.log flow/lib/cts.tcl
 	mv $@.tmp $@
+
+$(BUILD)/4_cts_scan_chains.tsv: $(BUILD)/4_cts.odb ;
 
 # global route, repair on its wires, detailed route and hold repair on the routed wires
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
@@ -69,4 +72,7 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v | $(VIEWS)
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).sdc: $(BUILD)/6_final.sdc | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_scan_chains.tsv: $(BUILD)/4_cts_scan_chains.tsv | $(VIEWS)
 	cp $< $@

@@ -2,6 +2,8 @@
 
 set stage cts
 source flow/lib/open.tcl
+source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/stage_figures.tcl
@@ -11,6 +13,17 @@ read_constraints $flow_sdc
 
 # build the trees and hang the SRAMs on them
 source flow/$design/clock.tcl
+
+# order the chains along the tree
+# Chains stitched by location alone join flops on different branches of the tree, and
+# a third of the scan inputs then needed hold buffers. Neighbours on one leaf net share
+# the whole tree above it, so their shift paths meet hold without any.
+progress "ordering the scan chains along the tree"
+set chain_groups [reorder_scan_chains $sync_first_stage $out/scan_chains.tsv $out/4_cts_scan_chains.tsv]
+dict for {chain groups} $chain_groups {
+    lassign $groups gates leaves
+    progress "chain $chain: $leaves leaf nets under $gates clock gates"
+}
 
 # legalize the tree and the SRAM clock buffers
 progress "detailed placement of the tree"
@@ -38,8 +51,11 @@ proc sram_inputs {} {
     return $pins
 }
 
+# Pins are looked up by name, since get_pins takes the brackets of a register's name
+# as a pattern.
 proc hold_misses {pins} {
-    set paths [find_timing_paths -to [get_pins $pins] -scenes fast -path_delay min -slack_max 0 \
+    set found [lmap name $pins {sta::find_pin [string map {\\ ""} $name]}]
+    set paths [find_timing_paths -to $found -scenes fast -path_delay min -slack_max 0 \
         -group_path_count [llength $pins] -endpoint_path_count 1]
     return [llength $paths]
 }
@@ -69,9 +85,21 @@ proc hold_buffers_at {pins} {
     return [dict size $found]
 }
 
+proc scan_inputs {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend pins [$inst getName]/SI
+        }
+    }
+    return $pins
+}
+
 # figures before repair
 set sram_pins [sram_inputs]
-stage_figures 4_cts_before [dict create sram_hold_misses [hold_misses $sram_pins]]
+set scan_pins [scan_inputs]
+stage_figures 4_cts_before [dict create sram_hold_misses [hold_misses $sram_pins] \
+    scan_hold_misses [hold_misses $scan_pins]]
 
 # repair setup at SS and hold at FF
 progress "repairing setup"
@@ -91,6 +119,8 @@ set extra [dict create \
     sram_hold_misses [hold_misses $sram_pins] \
     sram_inputs [llength $sram_pins] \
     sram_hold_buffers [hold_buffers_at $sram_pins] \
+    scan_hold_misses [hold_misses $scan_pins] \
+    scan_hold_buffers [hold_buffers_at $scan_pins] \
     hold_buffers [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]] \
     clock_pin_slew_ps [format %.1f [clock_pin_slew]] \
     port_skew_ss_ps [format %.1f [port_register_skew slow]] \
