@@ -132,7 +132,11 @@ in the run records.
      - Only the cost pins and the skid buffer's input flops stay in the strip.
        The left path takes a region of about 45 x 45 um east of the column's
        foot.
-     - The floorplan check in CI and the first placement picture
+     - The floorplan check in CI and the first placement picture. The
+       region is not set: the placer puts the left path south of the centre,
+       beside the sum block that it feeds, and its paths meet timing
+       (``first_place``). The skid buffer's input flops sit about 50 um east
+       of the cost pins.
    * - DR11
      - A one-cycle min-plus step has two carry chains and two compare levels
        in series, about 1,040 ps at SS with FAx1 ripple adders, against about

@@ -463,7 +463,11 @@ first synthesis of the full RTL gave 36,354 cells, and the placed design grew
 to 48,271 after the clock tree and its repair, the nearest of the three
 choices to the estimate of 50,000. Nine or ten lanes would add a ninth or a
 quarter of the lane and window logic, about 4,000 to 9,000 cells, without a
-faster pixel, because the cost stream brings eight costs a cycle.
+faster pixel, because the cost stream brings eight costs a cycle. Once the
+scan chains were ordered along the clock tree, about 3,700 hold buffers
+fell away, and the routed design has 45,593 cells (run ``scan_order``). The
+choice stands, since the cells that a ninth or tenth lane would add buy no
+throughput.
 
 
 Derived sizes and margins
@@ -799,7 +803,7 @@ test, and CI runs the coverage check.
 
 The outline is fixed with the RTL. The core is 235.44 x 189.0 um (aspect
 1.25) and the die 237.60 x 191.16 um, with the utilization at the floorplan
-at 53.0% for the netlist of the freeze. The floorplan stage takes the outline
+at 53.3% for the netlist of the freeze, taps included. The floorplan stage takes the outline
 from its settings and no longer sizes it from the cell area, and the
 floorplan check fails on any other core. The reset budgets stay as section
 Timing targets gives them (470 ps for ``rst_n``, 2 ns for ``presetn``). The

@@ -7,3 +7,5 @@ first_place,place,10.6,0,-11.3,0,,6713,37572,8e710a9
 first_signoff,signoff,40.5,0,-2.4,0,2,7570,48007,9238dbf+
 routed_hold_fifth,signoff,44.4,0,-5.0,0,0,7519,47276,5269e74+
 routed_hold_sixth,signoff,74.1,0,4.1,0,0,7521,47296,5269e74+
+scan_order_stitched,route,23.1,0,1.1,0,0,7798,49411,353cbb6
+freeze_signoff,signoff,23.5,0,3.9,0,0,7520,45593,200e0b0

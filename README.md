@@ -9,58 +9,59 @@ stripes are interleaved pixel by pixel. The block `mokolo_sgm` is closed as
 one flat ASAP7 block with six 256x256 and one 256x32 SRAM at 941 ps
 (1.06 GHz) at the SS corner.
 
-![Routed mokolo_sgm](runs/first_route.png)
+![Routed mokolo_sgm](runs/freeze_signoff.png)
 
-**Status: not signed off.** The full-size design is placed, clocked, routed
-and streamed to GDS, and the first whole `signoff` run gave SIGNOFF FAIL with
-26 checks passing and 7 failing (`runs/first_signoff.rst`). Every miss stands
-in `signoff/pending` with its figure. RTL is not frozen. The figures below
-come from commit `9238dbf` and the runs named beside them.
+**Status: signed off.** The whole `signoff` run on the frozen RTL gave
+SIGNOFF PASS with 29 checks passing and none failing or pending, and the
+project's own scripts passed ahead of it (`runs/freeze_signoff.rst`). The
+layout it judged was built by the flow of commit `200e0b0`, and the figures
+below come from that run unless another run is named. RTL is frozen at commit
+`183803c`, and the outline is fixed.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty, extracted | 941 ps, slack >= 0 | +40.5 ps (func); +776.8 ps (shift, 10 ns) | `first_signoff` |
-| Hold at FF and SS, extracted | slack >= 0 | -2.4 ps at FF on 8 scan-input paths; +5.9 ps at SS | `first_signoff` |
-| Port skew at SS | 5% of the period (47.05 ps) | 48.9 ps on 2 of 307 port registers | `first_signoff` |
-| Throughput | 8 cycles per pixel | 8.00 (`bench_cycles_per_pixel`) | `first_signoff`, workload run |
-| Bit-exact against the model | every result | 10 of 10 bench runs pass on RTL and on both netlists | `first_signoff` (bench, gatesim) |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
-| Coverage | 90% lines and branches | 815 of 817 lines, 317 of 320 branches | signoff coverage |
-| Cells | about 50,000 | 36,354 at first synthesis; 48,007 placed after routing | `first_synthesis`, `first_signoff` |
-| Starting utilization | 53% | 53.3% at the floorplan, 55.7% routed | `floorplan_grid`, `first_signoff` |
-| Aspect ratio | 1:1 to 1.6:1 | 1.25 (core 235.4 x 189.0 um) | `floorplan_grid` |
-| SLVT share | at most 35% of cells | 4.4% placed | `first_place` |
-| Static IR drop per rail | at most 3% | 1.38% VDD, 1.31% VSS at 99.4 mW | `first_signoff` |
-| DRC, LVS | clean | DRC 0 beyond stock markers; LVS 0 opens, 0 shorts; 2 router markers (M4 spacing) | `first_signoff` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, extracted | 941 ps, slack >= 0 | +23.5 ps (func); +775.8 ps (shift, 10 ns) | `freeze_signoff` |
+| Hold at SS, TT and FF, extracted | slack >= 0 | +17.2, +11.5 and +3.9 ps in both modes | `freeze_signoff` |
+| Port skew at SS | 5% of the period (47.05 ps) | 33.5 ps over 309 `clk` port registers | `freeze_signoff` |
+| Clock slew at TT | 60 ps | 28.6 ps | `freeze_signoff` |
+| Throughput | 8 cycles per pixel | 8.00 (`bench_cycles_per_pixel`) | `freeze_signoff`, workload run |
+| Bit-exact against the model | every result | 10 of 10 bench runs pass on the RTL and on both netlists | `freeze_signoff` (bench, gatesim) |
+| RTL against the netlists | every register | 9,690 of 9,690 registers proved (rtl), 9,642 of 9,642 (equiv) | `freeze_signoff` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `freeze_signoff` |
+| Coverage | 90% lines and branches | 813 of 815 lines, 316 of 318 branches, one exclusion | `freeze_signoff` |
+| Cells | about 50,000 | 36,567 at synthesis; 45,593 routed | `freeze_signoff` |
+| Starting utilization | 53% | 53.3% at the floorplan, 55.6% routed | `freeze_signoff` |
+| Outline, aspect ratio | 1:1 to 1.6:1, fixed at freeze | die 237.60 x 191.16 um, core 235.44 x 189.0 um, 1.25 | `freeze_signoff` |
+| SLVT share | at most 35% of cells | 6.3% at synthesis, 4.5% routed | `freeze_signoff` |
+| Static IR drop per rail | at most 3% | 1.38% VDD, 1.32% VSS at 99.2 mW | `freeze_signoff` |
+| DRC, LVS | clean | DRC 0 markers; LVS 0 opens, 0 shorts; routing 0 violations | `freeze_signoff` |
 | Register file behind clock gates | at least 90% | 97.9% (4,184 flops, 28 gates) | `scripts/rf_report.py`, placed database |
-| Register-file read path at SS | slack >= 0 | +252 ps placed, ideal clocks | `scripts/rf_report.py` |
+| Register-file read path at SS | slack >= 0 | +263 ps, placed | `scripts/rf_report.py` |
 | Horizontal loop | at most 9 cycles | 7 register stages; RTL assertion holds in every bench run | `scripts/loop_depth.py` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (7 checks) | `first_signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `freeze_signoff` |
 
-The run records are in `runs/`, and `runs/runs.csv` is the table of runs.
+The run records are in `runs/`, `runs/runs.csv` is the table of runs, and
+`runs/signoff.csv` holds the figures of the recorded sign-off run.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the bit-exact model and its
-vectors, the full RTL, the self-checking bench, the flow from synthesis to GDS
-and the views, and in the first whole run: bench, coverage, mutants, gatesim,
-equivalence, placement, macros, grid, power, IR, DRC, LVS, electrical rules,
-constraints, exceptions and the project's faults. `make ci` passes in a fresh
-clone (about 20 minutes on 6 threads).
+vectors, the RTL (frozen), the self-checking bench, the flow from synthesis
+to GDS and the views, and every sign-off check with the project's scripts.
+`signoff/pending` has no row.
 
-Open, each in `signoff/pending` or in the run records:
-- `rtl`: 128 registers of `u_sum` differ from the RTL in the register
-  comparison, although equivalence with the synthesized netlist and every
-  gate-level run pass. Not diagnosed yet.
-- Hold at FF (-2.4 ps on scan inputs), port skew (48.9 ps against 47.05 ps)
-  and 2 M4 spacing markers at the stacked SRAM joins: the next ECO round.
-- `record`: the first whole run was not recorded.
-- 8,346 hold buffers after the clock tree, 5,029 of them on scan-shift paths
-  whose neighbouring flops sit on different tree branches (`first_clock_tree`).
-- The left-path region of the floorplan is not fenced (DR10).
-- RTL freeze, the fixed outline and coverage exclusions.
+Open, each named in the run records:
+- Hold at FF passes by 3.9 ps, and every path through an SRAM rests on the
+  kit's typical SRAM views.
+- The left path has no placement region (review row DR10). The placer puts it
+  beside the sum block that it feeds, and its paths meet timing.
+- Two coverage branches are reachable and not reached by any bench run
+  (`tb/README.rst`, section Coverage). Four mutant survivors change nothing at
+  the ports (same file, section Mutants).
+- The outline is held by the floorplan check. The sign-off limits have no
+  entry for it.
 
 ## Tools
 
@@ -75,10 +76,10 @@ The project needs these installed tools, used in place:
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff --only lock,design,bench,mutants`, the flow through placement with its checks, `signoff --early` and the floorplan check |
+| `make ci` | the test command: model tests, `signoff --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, `signoff --early` and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage each, restarting from the saved database of the stage before |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | every stage to GDS and the views, the project's scripts, then the whole `signoff` run |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the scan chain order |
+| `make signoff` | every stage to GDS and the views, the project's scripts, then the whole `signoff` run, recorded in `runs/signoff.csv` |
 | `python3 model/scenes.py` | regenerate the bench vectors in `tests/cases` |
 
 `.ci/run` installs what CI needs and calls `make ci`. A stage is redone only
