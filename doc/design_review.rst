@@ -194,9 +194,9 @@ in the run records.
        SRAM inputs in the run records
    * - R5
      - The plan sized the scan chains from an estimate of 7,600 flops. The
-       placed netlist has 9,643, because the two-stage min-plus registers its
+       placed netlist has 9,642, because the two-stage min-plus registers its
        candidates in every lane and the sum is pipelined over five stages. 15
-       chains on ``clk`` then hold 635 to 637 flops against the plan's 550.
+       chains on ``clk`` then hold 635 to 638 flops against the plan's 550.
      - minor
      - The limit is 640 flops a chain, which keeps 16 chains and the port
        list. A shift then takes 640 cycles, 6.4 us at 100 MHz.

@@ -613,9 +613,9 @@ register file's fill flops in the next cycle, which leaves 941 - 218 - 28 =
 The block has full scan with SDFHx* flops in 16 chains.
 Chains 0 to 14 (``scan_in[14:0]`` to ``scan_out[14:0]``) carry the ``clk``
 flops and chain 15 the ``pclk`` flops of the APB block. Each chain holds at
-most 640 flops. The placed netlist has 9,643 flops, 9,531 on ``clk``, so the
-``clk`` chains hold 635 to 637 and chain 15 holds 112. An SDFH flop has only
-an inverting output, so every stage of a chain inverts. The clock gates are
+most 640 flops. The placed netlist of the freeze has 9,642 flops, 9,530 on
+``clk``, so the ``clk`` chains hold 635 to 638 and chain 15 holds 112. An
+SDFH flop has only an inverting output, so every stage of a chain inverts. The clock gates are
 ICGx*_ASAP7_75t cells whose SE pin is driven by ``scan_en``, so every gated
 flop shifts. The RTL ties ``scan_out`` low and leaves ``scan_in`` unread, and
 the flow inserts the chains.
