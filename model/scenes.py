@@ -249,7 +249,7 @@ class Case:
     config: model.Config
     scenes: tuple
     seed: int
-    drop: tuple = None
+    drops: tuple = ()
 
 
 def default_config(width, height):
@@ -265,13 +265,20 @@ CASES = (
     Case("small_w128_h1", default_config(128, 1), ("road_with_boxes", "extremes"), 106),
     Case("config_a", model.Config(64, 4, 6, 40), ("road_with_boxes", "banked_road"), 107),
     Case("config_b", model.Config(128, 3, 20, 128), ("extremes",), 108),
-    # drop (frame, row, stripe, column, chunk) of one beat
-    Case("tag_error_mid", default_config(64, 4), ("road_with_boxes", "sloped_road"), 109, (0, 1, 0, 21, 3)),
-    Case("tag_error_row_end", default_config(64, 4), ("sloped_road", "road_with_boxes"), 110, (0, 2, 1, 63, 3)),
+    # drop the beats at (frame, row, stripe, column, chunk) of the whole stream
+    Case("tag_error_mid", default_config(64, 4), ("road_with_boxes", "sloped_road"), 109, ((0, 1, 0, 21, 3),)),
+    Case("tag_error_row_end", default_config(64, 4), ("sloped_road", "road_with_boxes"), 110, ((0, 2, 1, 63, 3),)),
     # W and H that set the register bits the other cases leave at 0
     Case("size_w125_h2", model.Config(125, 2, 97, 127), ("banked_road", "road_with_boxes"), 111),
     Case("size_w3_h63", model.Config(3, 63, 33, 71), ("road_with_boxes", "extremes"), 112),
     Case("sums", model.Config(14, 7, 9, 128), ("runner_up_511", "sums_across_512"), 113),
+    # a beat lost in row H-1 of each frame, so each recovery ends the frame
+    Case("tag_error_last_row", model.Config(16, 3, 12, 96), ("banked_road", "sloped_road"), 114,
+         ((0, 2, 1, 4, 2), (1, 2, 0, 11, 5))),
+    # a mismatch on a stripe 1 row end, then one on the next beat, in mid-frame and across a frame end
+    Case("tag_error_close", model.Config(3, 4, 8, 64), ("sloped_road", "road_with_boxes"), 115,
+         ((0, 1, 1, 2, 3), *((0, 2, 0, 0, chunk) for chunk in range(model.CHUNKS)),
+          (0, 3, 1, 2, 5), *((1, 0, 0, 0, chunk) for chunk in range(model.CHUNKS)))),
 )
 
 
@@ -282,8 +289,8 @@ def case_volumes(case):
 
 def case_beats(case):
     beats = model.stream_beats(case_volumes(case), case.config)
-    if case.drop is not None:
-        del beats[model.beat_index(case.config, *case.drop)]
+    for index in sorted((model.beat_index(case.config, *drop) for drop in case.drops), reverse=True):
+        del beats[index]
     return beats
 
 

@@ -42,9 +42,11 @@ module mokolo_sgm_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
 
-  // Case kinds
+  // Beats missing from a case
   localparam int WHOLE_FRAMES = 0;
   localparam int ONE_BEAT_DROPPED = 1;
+  localparam int LAST_ROW_DROPPED = 2;
+  localparam int CLOSE_PAIRS_DROPPED = 18;
 
   logic clk;
   logic rst_n;
@@ -393,7 +395,7 @@ module mokolo_sgm_tb;
     return 1;
   endfunction
 
-  task automatic load_case(input string name, input int kind, output int index);
+  task automatic load_case(input string name, input int missing, output int index);
     string directory;
     logic [31:0] config_words [8];
     int width;
@@ -438,12 +440,14 @@ module mokolo_sgm_tb;
 
     // Check the counts against the stream order
     frame_beats = 16 * width * height;
-    if (kind == WHOLE_FRAMES && (config_words[4] % frame_beats != 0 || config_words[4] != 8 * config_words[5]))
-      report_error($sformatf("%s: %0d beats and %0d results are not whole frames of %0d beats", name,
-                             config_words[4], config_words[5], frame_beats));
-    if (kind == ONE_BEAT_DROPPED && config_words[4] % 8 != 7)
-      report_error($sformatf("%s: %0d beats, but the case should lack exactly one beat", name,
-                             config_words[4]));
+    if ((config_words[4] + missing) % frame_beats != 0)
+      report_error($sformatf("%s: %0d beats and %0d missing ones are not whole frames of %0d beats", name,
+                             config_words[4], missing, frame_beats));
+    if (missing == 0 && config_words[4] != 8 * config_words[5])
+      report_error($sformatf("%s: %0d beats do not make %0d results", name, config_words[4], config_words[5]));
+    if (missing != 0 && 8 * config_words[5] >= config_words[4])
+      report_error($sformatf("%s: %0d results, but a case that lacks beats must lose pixels", name,
+                             config_words[5]));
 
     // Read beats and results behind the cases already loaded
     $readmemh({directory, "/beats.hex"}, beat_mem, beat_fill);
@@ -1089,10 +1093,19 @@ module mokolo_sgm_tb;
   task automatic run_tag_error();
     int middle;
     int last;
+    int last_row;
+    int close;
+    int row_beats;
+    int frame_one;
+    int frame_one_last_row;
+    int end_last_row;
+    int end_close;
 
     load_case("tag_error_mid", ONE_BEAT_DROPPED, middle);
     load_case("tag_error_row_end", ONE_BEAT_DROPPED, last);
-    if (middle < 0 || last < 0)
+    load_case("tag_error_last_row", LAST_ROW_DROPPED, last_row);
+    load_case("tag_error_close", CLOSE_PAIRS_DROPPED, close);
+    if (middle < 0 || last < 0 || last_row < 0 || close < 0)
       return;
     gap_mode = GAPS_NONE;
     ready_mode = READY_ALWAYS;
@@ -1108,6 +1121,59 @@ module mokolo_sgm_tb;
     commit_config(case_name[last]);
     stream_case(last);
     check_tag_error("a beat dropped in the last pixel of a row");
+
+    // Frame 0 of tag_error_last_row lacks one beat, so frame 1 starts one beat early
+    row_beats = 16 * case_width[last_row];
+    frame_one = case_beat_base[last_row] + frame_beats_of(last_row) - 1;
+    frame_one_last_row = frame_one + (case_height[last_row] - 1) * row_beats;
+    end_last_row = case_beat_base[last_row] + case_beats[last_row];
+    end_close = case_beat_base[close] + case_beats[close];
+    if (case_width[last_row] == case_width[close] || case_height[last_row] == case_height[close]
+        || case_p1[last_row] == case_p1[close] || case_p2[last_row] == case_p2[close])
+      report_error("tag_error_last_row and tag_error_close should differ in W, H, P1 and P2");
+
+    // Both frames of tag_error_last_row break in row H-1, and tag_error_close follows in the same stream.
+    // Its COMMIT is written in frame 1, so the core must take it where the second recovery ends the frame.
+    write_config(last_row);
+    commit_config(case_name[last_row]);
+    beat_next = case_beat_base[last_row];
+    results_seen = case_result_base[last_row];
+    results_end = case_result_base[close] + case_results[close];
+    note("stream tag_error_last_row, then tag_error_close");
+    arm_watchdog(6 * (case_beats[last_row] + case_beats[close])
+                 + 12 * (case_results[last_row] + case_results[close]) + 4000,
+                 "tag_error_last_row and tag_error_close");
+    fork
+      produce(case_beat_base[last_row], -1, end_close);
+      drain(results_end, "tag_error_last_row and tag_error_close");
+      begin
+        // Clear the report of frame 0 while frame 1 is open
+        while (beat_next < frame_one + 64 && !finished)
+          @(negedge pclk);
+        wait_register(ADDR_STATUS, STATUS_TAG_ERROR, 1'b1, "TAG_ERROR after a break in row H-1 of frame 0");
+        apb_write(ADDR_STATUS, 32'h1);
+        apb_check(ADDR_STATUS, 32'hE);
+
+        // Commit tag_error_close before row H-1 of frame 1
+        write_config(close);
+        note("COMMIT of tag_error_close in frame 1 of tag_error_last_row");
+        apb_write(ADDR_CTRL, CTRL_COMMIT);
+        apb_check(ADDR_CTRL, 32'h1);
+        if (beat_next >= frame_one_last_row)
+          report_error("the COMMIT sequence ran into row H-1 of frame 1");
+
+        // Wait for the core to take it at the end of the recovery
+        while (beat_next <= end_last_row && !finished)
+          @(negedge pclk);
+        wait_register(ADDR_CTRL, 0, 1'b0, "COMMIT_PENDING after the recovery in row H-1");
+      end
+    join
+    disarm_watchdog();
+    check_tag_error("breaks in row H-1 and pairs of close mismatches");
+
+    // Check that no merged report sets TAG_ERROR again
+    pclk_cycles(16);
+    apb_check(ADDR_STATUS, 32'hE);
   endtask
 
   // Between them the cases set every bit of W and bits 0 to 5 of H, and sums holds crafted four-path

@@ -410,8 +410,8 @@ def test_committed_case_is_current(case, tmp_path):
     results = read_hex(CASES_DIR / case.name / "results.hex")
     assert config == [case.config.width, case.config.height, case.config.p1, case.config.p2, len(beats), len(results)]
     assert all(len(line) == 15 for line in beats) and all(len(line) == 5 for line in results)
-    assert (summary["tag_error"] == 1) == (case.drop is not None)
-    if case.drop is None:
+    assert (summary["tag_error"] == 1) == bool(case.drops)
+    if not case.drops:
         print("  checking the vectors against the frame recursion")
         volumes = scenes.case_volumes(case)
         expected = [result for volume in volumes for result in frame_results(volume, case.config)]
@@ -422,9 +422,63 @@ def test_committed_case_is_current(case, tmp_path):
         assert (summary["max_path"], summary["max_sum"]) == (model.PATH_MAX, model.SUM_MAX)
 
 
+def mismatching_beats(beats, config):
+    stream = model.StreamModel(config)
+    found = []
+    for index, beat in enumerate(beats):
+        voided = len(stream.void_pixels)
+        stream.push(beat)
+        if len(stream.void_pixels) > voided:
+            found.append(index)
+    return found, stream
+
+
+def test_tag_error_last_row_case():
+    case = next(case for case in scenes.CASES if case.name == "tag_error_last_row")
+    config = case.config
+    volumes = scenes.case_volumes(case)
+    stream = model.run_stream(scenes.case_beats(case), config)
+
+    print("checking that every frame of tag_error_last_row breaks in row H-1 and the stream ends on a frame start")
+    assert [pixel.row for pixel in stream.void_pixels] == [config.height - 1] * len(volumes)
+    assert [pixel.frame for pixel in stream.void_pixels] == list(range(len(volumes)))
+    assert not stream.discarding
+    assert (stream.frame, stream.row, stream.column, stream.stripe, stream.chunk) == (len(volumes), 0, 0, 0, 0)
+
+    print("  results of each frame up to its cancelled pixel, then row 0 of the next frame")
+    expected = []
+    for volume, pixel in zip(volumes, stream.void_pixels):
+        expected += frame_results(volume, config)[:results_before(config, pixel.row, pixel.column, pixel.stripe)]
+    assert stream.results == expected
+
+
+def test_tag_error_close_case():
+    case = next(case for case in scenes.CASES if case.name == "tag_error_close")
+    config = case.config
+    volumes = scenes.case_volumes(case)
+    found, stream = mismatching_beats(scenes.case_beats(case), config)
+
+    print(f"checking that tag_error_close mismatches on a stripe 1 row end and on the beat after it: beats {found}")
+    assert len(found) == 4
+    assert [second - first for first, second in zip(found[0::2], found[1::2])] == [1, 1]
+    assert stream.void_pixels == [
+        model.PixelPosition(0, 1, 1, 2),
+        model.PixelPosition(0, 2, 0, 0),
+        model.PixelPosition(0, 3, 1, 2),
+        model.PixelPosition(1, 0, 0, 0),
+    ]
+
+    print("  frame 0 loses the last pixel of rows 1 and 3 and all of row 2, frame 1 loses row 0")
+    expected = frame_results(volumes[0], config, 0, 1)[:-1]
+    expected += frame_results(volumes[0], config, 3, 3)[:-1]
+    expected += frame_results(volumes[1], config, 1, 3)
+    assert stream.results == expected
+    assert (stream.frame, stream.row, stream.discarding) == (len(volumes), 0, False)
+
+
 def test_case_sizes_set_register_bits():
     print("checking that the cases set every bit of W and bits 0 to 5 of H, with two frames where H does")
-    whole = [case for case in scenes.CASES if case.drop is None]
+    whole = [case for case in scenes.CASES if not case.drops]
     width_bits = 0
     for case in whole:
         width_bits |= case.config.width
