@@ -112,5 +112,7 @@ What is weak or unchecked
 - ``slvt_share.py`` judges the synthesized netlist (6.3%). The final share of
   4.5% was counted from ``6_final.v`` by hand.
 - The left path has no placement region (review row DR10).
-- Two coverage branches are reachable and not reached (``tb/README.rst``,
-  section Coverage).
+- Two coverage branches were reachable and not reached in this run. The
+  tag-error cases of commit 32dc154 reach both, and design, bench, gatesim
+  and coverage passed with them on this layout (``signoff run ... --only
+  design,bench,gatesim,coverage``: 815 of 815 lines, 318 of 318 branches).

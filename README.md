@@ -30,7 +30,7 @@ below come from that run unless another run is named. RTL is frozen at commit
 | Bit-exact against the model | every result | 10 of 10 bench runs pass on the RTL and on both netlists | `freeze_signoff` (bench, gatesim) |
 | RTL against the netlists | every register | 9,690 of 9,690 registers proved (rtl), 9,642 of 9,642 (equiv) | `freeze_signoff` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `freeze_signoff` |
-| Coverage | 90% lines and branches | 813 of 815 lines, 316 of 318 branches, one exclusion | `freeze_signoff` |
+| Coverage | 90% lines and branches | 815 of 815 lines, 318 of 318 branches, one exclusion | `signoff --only design,bench,gatesim,coverage` on commit `32dc154` (813 and 316 in `freeze_signoff`) |
 | Cells | about 50,000 | 36,567 at synthesis; 45,593 routed | `freeze_signoff` |
 | Starting utilization | 53% | 53.3% at the floorplan, 55.6% routed | `freeze_signoff` |
 | Outline, aspect ratio | 1:1 to 1.6:1, fixed at freeze | die 237.60 x 191.16 um, core 235.44 x 189.0 um, 1.25 | `freeze_signoff` |
@@ -57,9 +57,12 @@ Open, each named in the run records:
   kit's typical SRAM views.
 - The left path has no placement region (review row DR10). The placer puts it
   beside the sum block that it feeds, and its paths meet timing.
-- Two coverage branches are reachable and not reached by any bench run
-  (`tb/README.rst`, section Coverage). Four mutant survivors change nothing at
-  the ports (same file, section Mutants).
+- Four mutant survivors change nothing at the ports (`tb/README.rst`,
+  section Mutants).
+- The bench gained two tag-error cases after the recorded run (commit
+  `32dc154`). Design, bench, gate-level simulation, coverage and mutants
+  passed with them in runs of those checks alone; the whole run was not
+  repeated for a bench change.
 - The outline is held by the floorplan check. The sign-off limits have no
   entry for it.
 
