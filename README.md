@@ -50,7 +50,8 @@ The run records are in `runs/`, `runs/runs.csv` is the table of runs, and
 Closed: the specification and interface, the bit-exact model and its
 vectors, the RTL (frozen), the self-checking bench, the flow from synthesis
 to GDS and the views, and every sign-off check with the project's scripts.
-`signoff/pending` has no row.
+`signoff/pending` has no row. `.ci/run` passed in a fresh clone of commit
+`12571e1` with an empty HOME, in about 21 minutes on 6 threads.
 
 Open, each named in the run records:
 - Hold at FF passes by 3.9 ps, and every path through an SRAM rests on the
