@@ -79,7 +79,7 @@ ci:
 	$(PYTHON) scripts/check_floorplan.py
 
 # whole sign-off from the sources: every stage to GDS, the views, the project's scripts, then the command
-signoff: $(BUILD)/6_final.odb views
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.png views
 	$(PYTHON) scripts/check_floorplan.py
 	$(PYTHON) scripts/rf_report.py
 	$(PYTHON) scripts/slvt_share.py

@@ -82,25 +82,44 @@ gates, worst read-path slack +263 ps at SS on the placed database), the SLVT
 share, the loop depth (7 register stages), the four-state simulation and the
 scan shift through all 16 chains on the final database.
 
+Repeat from a clean clone
+-------------------------
+
+``make signoff THREADS=8`` then ran in a fresh clone of commit 12571e1, with
+an empty build folder and an empty HOME. It rebuilt every stage, and the
+synthesized netlist, the final netlist and the chain file came out
+bit-identical to the ones above (same MD5 sums). Its sign-off gave::
+
+    SIGNOFF PASS mokolo_sgm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The lock check had no limits folder beside the clone to compare, and the
+figures it wrote to ``runs/signoff.csv`` equal the committed ones.
+
 Stage times
 -----------
 
-Wall-clock times on 8 threads, from the files' dates. For most of the clock
-tree and route stages a second run of the same size shared the machine.
+Wall-clock times on 8 threads, from the files' dates. In the first run a
+second flow of the same size shared the machine during the tree and route
+stages. In the clean clone a CI run on 6 threads shared it up to the clock
+tree.
 
-==================  ==========
-Stage               Time
-==================  ==========
-synthesis           1.4 min (one thread)
-floorplan           2.9 min
-placement           6.2 min, pictures included
-clock tree          7.9 min
-route               27.1 min
-hold repair         11.6 min
-finish              3.0 min, and 1.8 min for the picture
-views               2.8 min
-sign-off            23.1 min, with the project's scripts 3.0 min ahead of it
-==================  ==========
+==================  ===============  ===============
+Stage               First run        Clean clone
+==================  ===============  ===============
+synthesis           1.4 min          1.1 min
+floorplan           2.9 min          1.9 min
+placement           6.2 min          6.3 min
+clock tree          7.9 min          6.8 min
+route               27.1 min         24.0 min
+hold repair         11.6 min         10.6 min
+finish              3.0 min          2.9 min
+views               2.8 min          2.2 min
+project scripts     3.0 min          3.0 min
+sign-off            23.1 min         21.8 min
+==================  ===============  ===============
+
+Synthesis runs on one thread. Placement includes its pictures. The final
+picture takes another 1.8 min, and ``make signoff`` now builds it too.
 
 What is weak or unchecked
 -------------------------
