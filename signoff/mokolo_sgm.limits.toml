@@ -75,3 +75,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 8.0
+
+# outline, fixed at RTL freeze: die 237.60 x 191.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 45420.0
