@@ -807,6 +807,6 @@ at 53.3% for the netlist of the freeze, taps included. The floorplan stage takes
 from its settings and no longer sizes it from the cell area, and the
 floorplan check fails on any other core. The reset budgets stay as section
 Timing targets gives them (470 ps for ``rst_n``, 2 ns for ``presetn``). The
-outline is held by the floorplan check, since the sign-off limits have no
-entry for it.
+sign-off limits bound the die area to 45,420 um2, the outline's 45,419.6 um2,
+and the floorplan check holds the core's width and height.
 

@@ -75,12 +75,17 @@ def worst_slack(design, sources, sinks):
 
 def main(check):
     parser = argparse.ArgumentParser(description="Instances, area, gating and read slack of the register file")
-    parser.add_argument("database", nargs="?", default=str(checklib.BUILD / "3_place.odb"))
+    parser.add_argument("database", nargs="?", default=str(checklib.BUILD / "6_final.odb"))
+    parser.add_argument("--spef", help="the layout's parasitics (default: the database's name with .spef)")
+    parser.add_argument("--sdc", help="the functional constraints (default: the flow's)")
     parser.add_argument("--report", default=str(checklib.CHECKS / "rf_report.txt"))
     args = parser.parse_args()
 
-    settings = checklib.flow_settings(["lib_slow", "macro_libs", "mode_sdcs", "kit"])
-    sdc = dict(zip(settings["mode_sdcs"][0::2], settings["mode_sdcs"][1::2]))["func"]
+    settings = checklib.flow_settings(["lib_slow", "macro_libs", "mode_sdcs"])
+    sdc = args.sdc or dict(zip(settings["mode_sdcs"][0::2], settings["mode_sdcs"][1::2]))["func"]
+    spef = args.spef or str(pathlib.Path(args.database).with_suffix(".spef"))
+    if not check.expect(pathlib.Path(spef).is_file(), f"parasitics {spef} exist"):
+        return
     check.say(f"reading {args.database}")
     design, block = checklib.open_database(args.database)
     stage = placement(block)
@@ -119,24 +124,23 @@ def main(check):
         check.say(f"{count} flops clocked straight from {source}")
 
     # read-path slack at SS
-    check.say("reading the SS libraries and the functional constraints")
+    check.say("reading the SS libraries")
     for lib in settings["lib_slow"] + settings["macro_libs"]:
         checklib.tcl_quiet(design, f"read_liberty {{{lib}}}")
-    design.evalTclString(f"source {{{settings['kit'][0]}/setRC.tcl}}")
+    check.say(f"reading {spef}")
+    messages = checklib.tcl_quiet(design, f"read_spef {{{spef}}}")
+    if "[ERROR" in messages:
+        raise RuntimeError(f"reading {spef}:\n{messages}")
+    check.say(f"parasitics read with {messages.count('[WARNING')} warnings")
+
+    # Port budgets follow the built tree, as in the sign-off timing.
+    check.say(f"reading {sdc} on the built clock tree")
+    design.evalTclString("set ::clock_tree_built 1")
     messages = checklib.tcl_quiet(design, f"read_sdc {{{sdc}}}")
     if "[ERROR" in messages:
         raise RuntimeError(f"reading {sdc}:\n{messages}")
-    if stage == "placed":
-        design.evalTclString("estimate_parasitics -placement")
-        wires = "wires estimated from placement"
-    elif stage == "routed":
-        rules = f"{settings['kit'][0]}/rcx_patterns.rules"
-        design.evalTclString(f"define_process_corner -ext_model_index 0 X\n"
-                             f"extract_parasitics -ext_model_file {{{rules}}}")
-        wires = "wires extracted from routing"
-    else:
-        wires = "no wires, the database is not placed"
-    check.say(f"timing at SS, {wires}")
+    design.evalTclString("set_propagated_clock [all_clocks]")
+    check.say("timing at SS with propagated clocks")
     for row, path in zip(rows, PATHS):
         row.append(worst_slack(design, rf_pattern(path), lane_pattern(path)))
     slacks = [row[5] for row in rows if row[5] is not None]
@@ -149,8 +153,8 @@ def main(check):
 
     # write the report
     share = 100.0 * totals["gated"] / totals["flops"]
-    lines = [f"Register-file report of {args.database} ({stage}), timing at SS with "
-             f"{pathlib.Path(sdc).name}, {wires}", "",
+    lines = [f"Register-file report of {args.database} ({stage})",
+             f"Timing at SS with {sdc} and the parasitics of {spef}, clocks propagated", "",
              f"{'path':<10} {'flops':>6} {'area_um2':>9} {'gated':>6} {'gates':>6} {'read_slack_ps':>14}"]
     for path, count, area, gated, gates, slack in rows:
         slack_text = f"{slack:14.1f}" if slack is not None else f"{'none':>14}"
@@ -160,20 +164,20 @@ def main(check):
                  + (f"{worst:14.1f}" if worst is not None else f"{'none':>14}"))
     lines += ["", f"Gated flops: {share:.1f}% (target at least {GATED_TARGET_PCT:.0f}%)"]
     lines.append(f"Worst read-path slack: {worst:.1f} ps" if worst is not None else "Worst read-path slack: no path found")
-    lines += ["", "Instances:"] + [f"  {inst.getName()} {inst.getMaster().getName()}"
-                                   for path in PATHS for inst in flops[path]]
+    names = [(inst.getName().replace("\\", ""), inst.getMaster().getName()) for path in PATHS for inst in flops[path]]
+    lines += ["", "Instances:"] + [f"  {name} {master}" for name, master in names]
     if detail:
         lines += ["", "Worst read path:", detail]
     report = pathlib.Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(lines) + "\n")
-    for line in lines[:len(PATHS) + 7]:
+    for line in lines[:len(PATHS) + 8]:
         check.say(line)
     check.say(f"report written to {report}")
 
     check.expect(share >= GATED_TARGET_PCT, f"gated share {share:.1f}% against the {GATED_TARGET_PCT:.0f}% target")
     check.expect(len(slacks) == len(PATHS), "every path has a timed read path")
-    check.expect(stage != "unplaced", "the slack comes from a placed or routed database")
+    check.expect(stage == "routed", f"the slack comes from a routed database ({stage})")
     if worst is not None:
         check.expect(worst >= 0.0, f"worst read-path slack {worst:.1f} ps at SS"
                      + ("" if worst >= 0.0 else ", negative"))

@@ -82,6 +82,10 @@ def write_netlist(check, database, target, work):
 def read_chains(path):
     chains = collections.defaultdict(list)
     lines = checklib.require_file(path).read_text().splitlines()
+
+    # skip the title line of the hand-off view
+    while lines and lines[0].startswith("#"):
+        lines.pop(0)
     if not lines or lines[0].split("\t") != ["chain", "position", "clock", "instance"]:
         raise ValueError(f"{path}: unexpected header")
     for number, line in enumerate(lines[1:], start=2):

@@ -1,7 +1,7 @@
-# deliberate test bug: every RVT cell of the netlist is swapped for its SLVT twin
+# deliberate test bug: every RVT cell of the final netlist is swapped for its SLVT twin
 # expected failure: python3 scripts/slvt_share.py finds the SLVT share over 35%
 
-set netlist build/mokolo_sgm/1_synth.v
+set netlist build/mokolo_sgm/6_final.v
 set file [open $netlist]
 set text [read $file]
 close $file

@@ -64,8 +64,6 @@ Open, each named in the run records:
   `32dc154`). Design, bench, gate-level simulation, coverage and mutants
   passed with them in runs of those checks alone; the whole run was not
   repeated for a bench change.
-- The outline is held by the floorplan check. The sign-off limits have no
-  entry for it.
 
 ## Tools
 
