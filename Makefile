@@ -85,7 +85,10 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.png views
 	$(PYTHON) scripts/slvt_share.py
 	$(PYTHON) scripts/loop_depth.py
 	$(PYTHON) scripts/xprop_sim.py
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.odb --chains $(BUILD)/4_cts_scan_chains.tsv
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.odb --chains $(VIEWS)/$(DESIGN)_scan_chains.tsv
+	$(PYTHON) scripts/scan_en_timing.py
+	$(PYTHON) scripts/clock_trees.py
+	$(PYTHON) scripts/model_check.py
 	$(SIGNOFF) --record --out build/signoff/$(DESIGN)
 
 clean:

@@ -5,8 +5,9 @@ Mokolo-SGM design review
 The plan of Mokolo-SGM was reviewed against the requirements before any
 design work. The review worked concrete cases through the plan and kept only
 faults that it could show with a failing case. Rows DR1 to DR11 are its
-findings. Rows R1 to R3 are further faults found afterwards by reading the
-plan. Every fix is part of *Mokolo-SGM specification* and *Mokolo-SGM
+findings. Rows R1 to R5 are further faults found afterwards by reading the
+plan. Rows L1 to L5 are faults found by a review of the signed-off layout and
+its hand-off views. Every fix is part of *Mokolo-SGM specification* and *Mokolo-SGM
 interface*. A later change of the architecture gets the same review and adds
 its rows here.
 
@@ -202,3 +203,51 @@ in the run records.
        list. A shift then takes 640 cycles, 6.4 us at 100 MHz.
      - The floorplan check (chains, lengths, clocks), the scan shift
        simulation through every chain
+   * - L1
+     - The register-file report timed the placed database with estimated
+       wires, so the read-path slack that requirement 6 asks for was not
+       that of the signed-off layout (+263 ps, placed).
+     - minor
+     - ``rf_report.py`` reads the final database with its extracted
+       parasitics and the functional constraints at SS, and ``make signoff``
+       runs it.
+     - ``rf_report.py`` in the release run; fault ``rf_gate_bypass`` on the
+       final database
+   * - L2
+     - The SLVT share was judged on the synthesized netlist. The tree, hold
+       and repair buffers of the final netlist were counted by hand.
+     - minor
+     - ``slvt_share.py`` judges the final netlist, and ``make signoff`` runs
+       it.
+     - ``slvt_share.py`` in the release run; fault ``slvt_everywhere`` on
+       the final netlist
+   * - L3
+     - The hand-off SDC and timing models were of functional mode only, so
+       the SoC could not time scan shift across the block's ports. The
+       timing models also leave out the 5% OCV derates, because the model
+       writer drops them, and read 17 to 57 ps more slack than flat timing.
+     - serious
+     - The views hold the SDC of each mode and a model of each mode at SS
+       and FF. The models carry OCV as described in *Mokolo-SGM integration
+       notes*, section Timing models, and ``model_check.py`` holds each
+       model to the flat timing of the final database.
+     - ``model_check.py`` and the ``rebuilt`` check in the release run;
+       fault ``model_wrong_corner``
+   * - L4
+     - Case analysis holds ``scan_en`` in both sign-off modes, and the flow
+       cut every hold check from it. Timed as an input on each clock at the
+       shift period, ``u_regs.apb_pslverr_reg/SE``, driven straight from
+       the port buffer, missed hold by 0.7 ps at SS and 2.7 ps at FF.
+     - serious
+     - The flow constraints time hold from ``scan_en`` within each clock, so
+       the flow repairs it. ``scan_en_timing.py`` times it on the final
+       database, and the integration notes give the SoC its window.
+     - ``scan_en_timing.py`` in the release run; fault ``scan_en_pin_open``
+   * - L5
+     - No record gave the clock trees' insertion delay or skew, and the
+       integration notes gave the SoC no clock latency to balance against.
+     - minor
+     - ``clock_trees.py`` reports latency, skew, levels, buffers, the split
+       of the delay and the OCV cost of the non-common tree, and the
+       integration notes give latency and skew per clock and corner.
+     - ``clock_trees.py`` in the release run; fault ``clock_sram_pin_open``

@@ -9,6 +9,15 @@ synth = "build/mokolo_sgm/1_synth.v"
 odb = "build/mokolo_sgm/6_final.odb"
 gds = "build/mokolo_sgm/6_final.gds"
 
+# hand-off views committed for integration
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/mokolo_sgm/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/mokolo_sgm/views/*.lib"
+
 # memories
 [[macro]]
 name = "fakeram7_256x256"
@@ -101,13 +110,14 @@ name = "rf_gate_bypass"
 build = "openroad -exit -no_init tests/faults/rf_gate_bypass.tcl"
 command = "python3 scripts/rf_report.py"
 says = "FAIL: gated share"
-needs = ["build/mokolo_sgm/3_place.odb"]
+needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
 
 [[fault]]
 name = "slvt_everywhere"
 build = "tclsh tests/faults/slvt_everywhere.tcl"
 command = "python3 scripts/slvt_share.py"
 says = "FAIL: SLVT share"
+needs = ["build/mokolo_sgm/6_final.v", "build/mokolo_sgm/1_synth.v"]
 
 [[fault]]
 name = "xprop_pready_loop"
@@ -134,3 +144,31 @@ build = "openroad -exit -no_init tests/faults/floorplan_macro_flipped.tcl"
 command = "python3 scripts/check_floorplan.py"
 says = "FAIL: u_sram_top_left_low.u_ram orientation R0 is MY"
 needs = ["build/mokolo_sgm/2_floorplan.odb", "build/mokolo_sgm/3_place.odb", "build/mokolo_sgm/scan_chains.tsv"]
+
+[[fault]]
+name = "scan_en_pin_open"
+build = "openroad -exit -no_init tests/faults/scan_en_pin_open.tcl"
+command = "python3 scripts/scan_en_timing.py"
+says = "FAIL: SS: every SE pin"
+needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
+
+[[fault]]
+name = "clock_sram_pin_open"
+build = "openroad -exit -no_init tests/faults/clock_sram_pin_open.tcl"
+command = "python3 scripts/clock_trees.py --corners SS"
+says = "FAIL: u_sram_winner.u_ram/clk has no propagated clock arrival"
+needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
+
+[[fault]]
+name = "model_drivers_twice"
+build = "openroad -exit -no_init tests/faults/model_drivers_twice.tcl"
+command = "python3 scripts/model_check.py"
+says = "FAIL: func SS cost/in setup"
+needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
+
+[[fault]]
+name = "model_wrong_corner"
+build = "openroad -exit -no_init tests/faults/model_wrong_corner.tcl"
+command = "python3 scripts/model_check.py"
+says = "FAIL: func FF cost/in setup"
+needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
