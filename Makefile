@@ -31,7 +31,7 @@ all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
-place: $(BUILD)/3_place.odb
+place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 
 $(BUILD):
 	mkdir -p $@
@@ -56,30 +56,71 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 $(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(PLACE_INPUTS) --setting threads=$(THREADS)
 
-# The pictures need the GUI, which runs on a virtual display.
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) -log $(BUILD)/3_place.log flow/lib/place.tcl
 	mv $@.tmp $@
+
+# The pictures need the GUI, which runs on a virtual display. No check reads them, so CI
+# leaves them out.
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/lib/pictures.tcl
 	xvfb-run -a $(OPENROAD) -gui -log $(BUILD)/3_place_pictures.log flow/lib/pictures.tcl
 
 # the flow through global placement, checked in every mode
-ci-flow: $(BUILD)/3_place.odb
-	for mode in func shift; do \
-	    MODE=$$mode $(OPENROAD) -log $(BUILD)/ci_$$mode.log flow/lib/ci_checks.tcl || exit 1; \
-	done
+CI_MODES := ci-mode-func ci-mode-shift
+
+ci-flow: $(CI_MODES)
+
+$(CI_MODES): ci-mode-%: $(BUILD)/3_place.odb
+	MODE=$* $(OPENROAD) -log $(BUILD)/ci_$*.log flow/lib/ci_checks.tcl
 
 # continuous integration: model, bench, mutants and coverage, the flow through placement and its checks
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+CI_LOGS := build/ci
+CI_BRANCHES := function layout
 
+# The two branches run side by side, each into its own log, which is printed again at the
+# end if it failed. Placement keeps THREADS, since it repeats exactly only at one count.
 ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@for branch in $(CI_BRANCHES); do \
+	    echo "ci: $$branch started, log in $(CI_LOGS)/$$branch.log"; \
+	    { $(MAKE) --no-print-directory ci-$$branch 2>&1; echo $$? > $(CI_LOGS)/$$branch.status; } \
+	        | tee $(CI_LOGS)/$$branch.log | sed -u "s/^/[$$branch] /" & \
+	done; \
+	wait
+	@failed=; \
+	for branch in $(CI_BRANCHES); do \
+	    if [ "$$(cat $(CI_LOGS)/$$branch.status 2>/dev/null)" = 0 ]; then \
+	        echo "ci: $$branch passed"; \
+	    else \
+	        echo "ci: FAIL: $$branch, its log follows"; \
+	        cat $(CI_LOGS)/$$branch.log; \
+	        failed="$$failed $$branch"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
+	echo "ci: PASS"
+
+# model tests and the checks that need only the sources
+ci-function:
 	$(PYTHON) -m pytest -q tests
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
-	$(MAKE) ci-flow
+
+# The checks of the placed block only read it, so they run together and each prints its
+# output whole when it ends.
+ci-layout: $(BUILD)/3_place.odb
+	$(MAKE) --no-print-directory -j 4 -k --output-sync=target $(CI_MODES) ci-early ci-floorplan
+
+ci-early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/ci_early
+
+ci-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py
 
+.PHONY: $(CI_MODES) ci-function ci-layout ci-early ci-floorplan
+
 # whole sign-off from the sources: every stage to GDS, the views, the project's scripts, then the command
-signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.png views
+signoff: $(BUILD)/3_place.png $(BUILD)/6_final.odb $(BUILD)/6_final.png views
 	$(PYTHON) scripts/check_floorplan.py
 	$(PYTHON) scripts/rf_report.py
 	$(PYTHON) scripts/slvt_share.py
