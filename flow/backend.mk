@@ -4,11 +4,12 @@ VIEWS := $(BUILD)/views
 export KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # stage inputs
-FIGURES      := flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/stage_figures.tcl
-CTS_INPUTS   := $(BUILD)/3_place.odb $(BUILD)/scan_chains.tsv $(OPEN) $(FIGURES) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl \
-                flow/$(DESIGN)/clock.tcl
-ROUTE_INPUTS := $(BUILD)/4_cts.odb $(OPEN) $(FIGURES) flow/lib/route.tcl flow/lib/hold_eco.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb $(OPEN) flow/lib/checks.tcl flow/lib/finish.tcl scripts/stream_gds.py
+FIGURES       := flow/lib/checks.tcl flow/lib/reports.tcl flow/lib/stage_figures.tcl
+CTS_INPUTS    := $(BUILD)/3_place.odb $(BUILD)/scan_chains.tsv $(OPEN) $(FIGURES) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl \
+                 flow/$(DESIGN)/clock.tcl
+ROUTE_INPUTS  := $(BUILD)/4_cts.odb $(OPEN) $(FIGURES) flow/lib/route.tcl
+REPAIR_INPUTS := $(BUILD)/5_route_detailed.odb $(BUILD)/5_route_detailed.spef $(OPEN) $(FIGURES) flow/lib/hold_eco.tcl
+FINAL_INPUTS  := $(BUILD)/5_route.odb $(OPEN) flow/lib/checks.tcl flow/lib/finish.tcl scripts/stream_gds.py
 
 .PHONY: cts route final views
 
@@ -26,12 +27,20 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 
 $(BUILD)/4_cts_scan_chains.tsv: $(BUILD)/4_cts.odb ;
 
-# global route, repair on its wires, detailed route and hold repair on the routed wires
+# global route, repair on its wires and detailed route
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(ROUTE_INPUTS) --setting threads=$(THREADS)
 
-$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+$(BUILD)/5_route_detailed.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/5_route.log flow/lib/route.tcl
+
+$(BUILD)/5_route_detailed.spef: $(BUILD)/5_route_detailed.odb ;
+
+# hold, slew and capacitance repair on the extracted routes, a session of its own
+$(BUILD)/repair.stamp: $(BUILD)/5_route_detailed.odb FORCE
+	@$(STAMP) $@ $(REPAIR_INPUTS) --setting threads=$(THREADS)
+
+$(BUILD)/5_route.odb: $(BUILD)/repair.stamp
 	$(OPENROAD) -log $(BUILD)/5_route_hold.log flow/lib/hold_eco.tcl
 	mv $@.tmp $@
 

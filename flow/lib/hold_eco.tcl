@@ -6,6 +6,49 @@ source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/stage_figures.tcl
 
+# the drivers of the nets that break a slew or capacitance limit
+proc limit_violating_drivers {} {
+    set drivers [dict create]
+    foreach kind {slew capacitance} {
+        sta::with_output_to_variable text [list report_check_types -max_$kind -violators]
+        foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+            set load [sta::find_pin $pin]
+            if {$load eq "NULL"} {
+                error "no pin $pin, which the limit report names"
+            }
+            foreach driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $cell] $cell
+            }
+        }
+    }
+    return [dict values $drivers]
+}
+
+# swap a cell for the next stronger one of its family and threshold flavour
+proc upsize_driver {cell} {
+    set name [get_full_name $cell]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {![regexp {^(.+x)([0-9]+)(f?)(_ASAP7_75t_\w+)$} [$master getName] -> family drive suffix flavour]} {
+        progress "$name ([$master getName]) has no drive strength in its name"
+        return
+    }
+    set stronger {}
+    foreach lib_cell [get_lib_cells */${family}*${flavour}] {
+        set cell_name [get_name $lib_cell]
+        if {[regexp "^${family}(\[0-9\]+)${suffix}${flavour}\$" $cell_name -> size] && $size > $drive} {
+            lappend stronger [list $size $cell_name]
+        }
+    }
+    if {[llength $stronger] == 0} {
+        progress "$name ([$master getName]) has no stronger twin"
+        return
+    }
+    set cell_name [lindex [lsort -integer -unique -index 0 $stronger] 0 1]
+    replace_cell $cell $cell_name
+    progress "$name resized from [$master getName] to $cell_name"
+}
+
 # Start from the routed database and the route stage's own extraction. Extracting here
 # would drop the router's patches, and detailed routing then broke down on every net.
 # The parasitics come before the constraints, since the port budgets count from the
@@ -19,9 +62,12 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set hold_ff [corner_slack fast min]
 set hold_ss [corner_slack slow min]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
 progress [format "hold on the routed wires %.1f ps at FF, %.1f ps at SS" $hold_ff $hold_ss]
+progress "$slew_misses slew and $capacitance_misses capacitance misses on the routed wires"
 
-if {$hold_ff >= 0 && $hold_ss >= 0} {
+if {$hold_ff >= 0 && $hold_ss >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
     write_db $out/5_route.odb.tmp
     progress "no hold miss, database written unchanged"
 } else {
@@ -29,18 +75,34 @@ if {$hold_ff >= 0 && $hold_ss >= 0} {
     set block [ord::get_db_block]
     set places [dict create]
     foreach inst [$block getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     global_route -start_incremental
+
+    # upsize the drivers of nets over the slew or capacitance limit
+    # The global routes had 15% in hand, but a 40-load net of the top path came out of
+    # detailed routing 2% over the slew limit at SS. repair_design times such nets on
+    # wire-load estimates here and leaves them as they are, so each driver is resized
+    # on the extracted wires until its net passes.
+    for {set round 1} {$round <= 3 && $slew_misses + $capacitance_misses > 0} {incr round} {
+        foreach driver [limit_violating_drivers] {
+            upsize_driver $driver
+        }
+        set slew_misses [sta::max_slew_violation_count]
+        set capacitance_misses [sta::max_capacitance_violation_count]
+        progress "round $round: $slew_misses slew and $capacitance_misses capacitance misses left"
+    }
     repair_timing -hold -hold_margin 5
     detailed_placement
     check_placement -verbose
 
-    # Remove the wires of every net on a new or moved cell, so that only those route again.
+    # Remove the wires of every net on a new, moved or resized cell, so that only those
+    # route again.
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+        set place [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $places $name] && [dict get $places $name] eq $place} {
             continue
         }
         foreach pin [$inst getITerms] {
@@ -75,5 +137,9 @@ if {$hold_ff >= 0 && $hold_ss >= 0} {
     foreach corner {slow fast} {
         read_spef -corner $corner $out/5_route.spef
     }
-    stage_figures 5_route [dict create drc_violations $violations rerouted_nets [dict size $touched]]
+    set slew_misses [sta::max_slew_violation_count]
+    set capacitance_misses [sta::max_capacitance_violation_count]
+    progress "$slew_misses slew and $capacitance_misses capacitance misses after the repair"
+    stage_figures 5_route [dict create drc_violations $violations rerouted_nets [dict size $touched] \
+        slew_misses $slew_misses capacitance_misses $capacitance_misses]
 }
