@@ -1,6 +1,7 @@
 # Mokolo-SGM sign-off configuration
 
-include = "signoff/mokolo_sgm.limits.toml"
+# The drop analysis feeds each rail at its M9 straps under the SoC's bump pads.
+include = ["signoff/mokolo_sgm.limits.toml", "signoff/mokolo_sgm.feed.toml"]
 design = "design.json"
 patience = 4
 

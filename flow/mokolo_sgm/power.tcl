@@ -6,8 +6,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The M9 straps run on the SoC's bump pitch, a pair over each SRAM column, with
-# VDD on the column's west half and VSS on its east half.
+# The M9 straps run on the SoC's bump pitch, a pair over each SRAM column.
 set top_width 1.6
 set pair_spacing [expr {$sram_width / 2}]
 set column_centre [expr {$sram_width / 2}]
@@ -65,9 +64,22 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 
 # Feed points lie on each M9 strap under its bump pads, a pad every pitch along the strap,
 # with the VSS pads half a pitch above the VDD pads. Each pad feeds its strap at squares
-# as wide as the strap, over the pad's length.
+# as wide as the strap, over the pad's length. The straps are taken from the grid as
+# drawn, since pdngen puts the ground strap of each pair first.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set drawn_straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
+                lappend drawn_straps $net [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+            }
+        }
+    }
+}
 set feed_points {}
-foreach {net x} $m9_straps {
+foreach {net x} $drawn_straps {
     set first [expr {$margin + ($net eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4)}]
     for {set pad_y $first} {$pad_y - $bump_pad / 2 < $core_top} {set pad_y [expr {$pad_y + $bump_pitch}]} {
         set y [expr {$pad_y - ($bump_pad - $top_width) / 2}]
