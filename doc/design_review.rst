@@ -232,7 +232,7 @@ in the run records.
        notes*, section Timing models, and ``model_check.py`` holds each
        model to the flat timing of the final database.
      - ``model_check.py`` and the ``rebuilt`` check in the release run;
-       fault ``model_wrong_corner``
+       faults ``model_wrong_corner`` and ``model_drivers_twice``
    * - L4
      - Case analysis holds ``scan_en`` in both sign-off modes, and the flow
        cut every hold check from it. Timed as an input on each clock at the

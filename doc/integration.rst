@@ -2,106 +2,289 @@
 Mokolo-SGM integration notes
 ==============================
 
-Mokolo-SGM is delivered as one flat ASAP7 hard block, ``mokolo_sgm``. It
-holds about 48,000 standard cells and seven SRAM macros, routes its signals
-on M1 to M7, and leaves M8 and M9 to the SoC's supply. These notes give you
-what the SoC needs to place, connect, time and start the block. The ports,
-streams and registers are specified in *Mokolo-SGM interface*, and the
-function, timing targets and floorplan in *Mokolo-SGM specification*.
+Mokolo-SGM is delivered as one flat ASAP7 hard block, ``mokolo_sgm``, of
+45,595 standard cells and seven SRAM macros. It routes its signals on M2 to M7
+and uses M8 and M9 for its supply straps, whose M9 straps are its supply pins.
+These notes give you what the SoC needs to place, connect, time and start the
+block. The ports, streams and registers are specified in *Mokolo-SGM
+interface*, and the function, timing targets and floorplan in *Mokolo-SGM
+specification*.
+
+Every figure here comes from the run ``release_1_0``, the sign-off of a clean
+rebuild of release 1.0, unless another run is named. Its record is kept with
+the other run records.
 
 Views
 =====
 
-``make views`` writes the hand-off views from the routed database into
-``build/mokolo_sgm/views/``. None of them is committed, because every one is
-rebuilt from the committed sources.
+``make views`` writes the hand-off views from the final database into
+``build/mokolo_sgm/views/``. Each text view begins with a line that says that
+``make views`` generated it. The abstract and the timing models are small, so
+a copy of each is committed in ``views/`` of the repository, and sign-off
+checks that a clean rebuild gives the same files.
 
-=================  ===============================================================
-View               Content
-=================  ===============================================================
-GDS                the block with its cells as instances and the SRAM layouts merged
-LEF                abstract with pins, obstructions and the M8 and M9 supply straps
-Liberty            timing models at SS and at FF, each written in its own session
-Verilog            the final netlist, with scan chains and clock tree
-SPEF               parasitics at each corner, from the platform's extraction rules
-SDC                the functional and the shift constraints
-Scan chains        every chain's flops in shift order, as the final netlist has them
-=================  ===============================================================
+===============================  ==================================================  ==========
+View                             Content                                             Committed
+===============================  ==================================================  ==========
+``mokolo_sgm.gds``               the block with its cells as instances; the SRAMs    no
+                                 are empty cells with their LEF pins
+``mokolo_sgm.lef``               abstract with pins, obstructions and the M9         yes
+                                 supply pins
+``mokolo_sgm_MODE_CORNER.lib``   late timing model of each mode (``func``,           yes
+                                 ``shift``) at SS and FF, each written in a
+                                 session of its own
+``mokolo_sgm_MODE_CORNER``       early timing model of each, for hold                yes
+``_early.lib``
+``mokolo_sgm.v``                 the final netlist, with scan chains and clock       no
+                                 trees
+``mokolo_sgm.spef``              parasitics of the final layout, from the kit's      no
+                                 one set of extraction rules
+``mokolo_sgm_func.sdc``,         each mode's constraints as timed on the layout,     no
+``mokolo_sgm_shift.sdc``         written out with their values
+``mokolo_sgm_scan_chains.tsv``   every chain's flops in shift order                  no
+===============================  ==================================================  ==========
 
-The Liberty views are written from constraints without a driving cell on the
-ports, so the SoC's own drivers are not counted twice. The SRAM timing views of
-the kit are typical only, so every figure that involves an SRAM is an
-estimate, and the SoC's timing of the SRAM paths inherits that.
+The kit ships no layout for its SRAMs, so the GDS holds them as empty cells.
+Merge the SRAM layouts of your memory supplier before tape-out.
+
+Outline and pins
+================
+
+The die is 237.60 x 191.16 um (45,419.6 um2), the core 235.44 x 189.0 um,
+fixed at RTL freeze. The pins sit on the die edge, as the abstract gives
+them.
+
+===========  ==========  =====  =======================================================
+Edge         Layer       Pins   Position
+===========  ==========  =====  =======================================================
+west         M4          60     ``cost_*``, y = 12.88 to 18.54 um, below the west
+                                SRAM column
+east         M4          20     ``dsp_*``, y = 15.56 to 17.39 um, below the east
+                                SRAM column
+south        M5          82     ``apb_*`` at x = 101.5 to 108.8 um, ``pclk`` and
+                                ``presetn`` at 115.2 to 115.3 um, ``clk``, ``rst_n``
+                                and ``scan_en`` at 131.2 to 131.4 um
+south        M5          32     ``scan_in[i]`` and ``scan_out[i]`` in pairs spread
+                                from x = 9.9 to 227.6 um
+===========  ==========  =====  =======================================================
+
+Place the matching-cost block to the west and the consumer of disparities to
+the east, so that the streams need no long routes across the SoC. ``VDD`` and
+``VSS`` are pins on M9, five straps each on the SoC's bump pitch of 50 um.
 
 Clocks and resets
 =================
 
 The block has two clocks. ``clk`` runs the core at 941 ps and ``pclk`` runs the
-APB block at 4 ns, asynchronous to ``clk``. Every signal between them passes
-a two-flop synchronizer or a bus held by a handshake inside the block, so the
-SoC needs no constraint of its own between the two clocks beyond a
-maximum-delay bound on the block's crossings, which the delivered SDC holds.
+APB logic at 4 ns, asynchronous to ``clk``. Every signal between them passes
+a two-flop synchronizer or a bus held still by a handshake inside the block,
+and the delivered constraints bound these crossings inside the block. The SoC
+needs no constraint of its own between the two clocks.
+
+Clock latency
+-------------
+
+The ``clk`` tree reaches 9,530 flops, 6,739 of them behind 97 clock gates,
+through 10 to 13 cells, and the clock pins of the seven SRAMs through 8 or 9.
+The SRAM clock pins hang on early branches of the register tree, so they are
+clocked before the flops. The ``pclk`` tree reaches 112 flops through 4 or 5
+cells. The table gives the latency of each tree, as the arrival of the rising
+edge at the clock pins midway between early and late arrival (``clock_trees.py``
+in ``release_1_0``). The clock pins are driven by a BUFx2_ASAP7_75t_R, as the
+constraints drive them, and that driver with the port wire accounts for 9 ps
+of the ``clk`` figures and 19 ps of the ``pclk`` figures at SS. Skew is the
+spread over the flops. The SRAM rows rest on the kit's typical SRAM views and
+are estimates.
+
+=======  ======  =====  ======  ======  ======  ======
+Clock    Corner  Sinks  Min     Mean    Max     Skew
+=======  ======  =====  ======  ======  ======  ======
+clk      SS      flops  337 ps  371 ps  425 ps  87 ps
+clk      SS      SRAMs  303 ps  318 ps  330 ps
+clk      FF      flops  196 ps  219 ps  251 ps  56 ps
+clk      FF      SRAMs  177 ps  192 ps  201 ps
+pclk     SS      flops  130 ps  136 ps  147 ps  17 ps
+pclk     FF      flops  73 ps   77 ps   83 ps   9 ps
+=======  ======  =====  ======  ======  ======  ======
+
+Balance the SoC's clock tree to the block's ``clk`` and ``pclk`` pins with the
+mean latency of the table, as you would balance a register of the SoC with
+that insertion delay. The port budgets count from that mean. The spread
+around it stays inside the block, and sign-off holds the registers on port
+paths within 5% of the period of it. About three quarters of each arrival is
+spent in the trunk ahead of the clock gates, about 5% in the gates and the rest
+in the leaves.
+
+Resets
+------
 
 Both resets are synchronous and active low. Drive ``rst_n`` from a flop on
 ``clk`` and ``presetn`` from a flop on ``pclk``. Each has 50% of its clock's
-period as input budget. Hold each low for at least four ``pclk`` cycles.
-Either reset may be asserted alone, and the other domain keeps running.
+period as input budget. Hold each low for at least four ``pclk`` cycles
+(16 ns). Either reset may be asserted alone, and the other domain keeps
+running. After a core reset, wait until STATUS.CORE_ACTIVE is 1, write the
+configuration and COMMIT, and write START once the producer will begin at a
+frame start. *Mokolo-SGM interface*, section Starting the block, gives each
+sequence in full, and *Mokolo-SGM specification*, section Resets, what a
+reset of one domain alone does.
 
 Port timing
 ===========
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. When you build the SoC's clock tree, balance the block's
-clock pins against the registers that drive and sample the ports, using the
-latencies that the Liberty views give. The cost stream has 612 ps of external
-delay in each direction, because the matching-cost block drives it straight
-from its adder tree and samples ``cost_ready`` deep in its line-buffer control.
-The block therefore registers every cost input with no logic ahead of it and
-drives ``cost_ready`` straight from a flop.
+from the clock pin. The budgets of the functional mode are those of the
+specification.
 
-Pins
-====
+==================================  =====  ==========  ==========  ===============================
+Ports                               Clock  Input       Output      Assumes
+==================================  =====  ==========  ==========  ===============================
+``cost_valid``, ``cost_data``,      clk    612 ps      612 ps      the cost block drives from its
+``cost_stripe``, ``cost_row_end``,                     (ready)     adder tree and samples ready
+``cost_ready``                                                     deep in its control
+``dsp_*``                           clk    424 ps      424 ps      45% of the period each way
+``apb_*``                           pclk   1.6 ns      1.6 ns      an APB3 fabric at 250 MHz
+``rst_n``                           clk    470 ps      none        a reset flop on ``clk``
+``presetn``                         pclk   2 ns        none        a reset flop on ``pclk``
+``scan_in``, ``scan_out``           chain  50%         50%         idle in functional mode
+==================================  =====  ==========  ==========  ===============================
 
-=============================================  =======
-Pins                                           Edge
-=============================================  =======
-``cost_*``                                     west
-``dsp_*``                                      east
-``apb_*``, ``clk``, ``pclk``, ``rst_n``,       south
-``presetn``, ``scan_*``
-=============================================  =======
+Every minimum delay is 0, counted from the same mean arrival. The inputs are
+driven by a BUFx2_ASAP7_75t_R and every output drives 5 fF, with 28 ps of
+setup and 8 ps of hold uncertainty. In shift mode both clocks run at 10 ns and
+every port has 4 ns each way. The block registers every cost input with no
+logic ahead of it and drives ``cost_ready`` straight from a flop, because the
+cost stream's budget leaves about 300 ps from pin to first flop.
 
-Place the matching-cost block to the west and the consumer of disparities to
-the east, so the streams need no long routes across the SoC.
+Timing models
+-------------
 
-Power
-=====
+Each mode has two timing models at each corner. Read
+``mokolo_sgm_MODE_CORNER.lib`` with ``read_liberty -max`` and
+``mokolo_sgm_MODE_CORNER_early.lib`` with ``read_liberty -min``. A Liberty arc
+holds one delay, so the early model carries the faster clock-to-output delays
+that hold at the outputs needs. Its output arcs are up to 19.7 ps shorter than
+the late model's at SS and 10.1 ps at FF (``release_1_0``), so with the late
+model alone output hold reads about that much too optimistic.
 
-The block's supply nets are ``VDD`` and ``VSS``. Its M9 straps lie on the
-SoC's bump pitch of 50 um for each rail, with a strap pair over each SRAM
-column, and the M8 straps run at half that pitch. Connect the SoC's bumps to
-the M9 straps above the block. The block's static IR drop is held to 3% of
-the supply with its feed points on the M9 strap segments under the bump pads.
-That is the block's share, and the drop in the SoC grid above those points
-adds to it.
+Apply your OCV derates to the block instance as cell-delay derates
+(``set_timing_derate -cell_delay``). They scale the clock-to-output arcs as
+flat timing scales the paths inside them. Never derate the block's check arcs
+(``-cell_check``), because the setup and hold values of every input already
+hold the block's own 5% derates, and 10% on the SRAMs. The model writer leaves
+derates out, so the views stage adds to each input's setup and hold the slack
+that the derates take there.
+
+The models assume a BUFx2_ASAP7_75t_R on every input, ``clk`` and ``pclk``
+included. The check arcs are scalar, so each input's transition is fixed at
+the value that this driver gives (``clk`` 24.3 ps and ``pclk`` 45.5 ps, rising,
+late, at SS). Drive the pins with about these transitions. Output arcs are
+indexed by the load you put on the pin, and the models add no load of their
+own.
+
+``model_check.py`` places each model in a small top with the block's port
+drivers, loads and budgets and compares each port group with flat timing of
+the final database. In ``release_1_0`` every group agreed within its bound
+(2.3 to 3.2 ps, derived from what the model can't hold). The largest
+difference was 2.6 ps at SS and 1.5 ps at FF.
+
+=====  ======  ==========  ============  ===========  ===========  ==========
+Mode   Corner  Group       Setup, flat   Setup diff   Hold, flat   Hold diff
+=====  ======  ==========  ============  ===========  ===========  ==========
+func   SS      cost in     26.9 ps       +1.2 ps      77.2 ps      +0.1 ps
+func   SS      dsp out     296.0 ps      -0.2 ps      114.2 ps     +1.1 ps
+func   SS      apb in      1925.8 ps     +2.5 ps      35.6 ps      -0.4 ps
+func   SS      reset in    39.0 ps       +1.2 ps      42.8 ps      +0.1 ps
+func   SS      scan in     198.1 ps      +1.2 ps      15.4 ps      +0.1 ps
+func   FF      cost in     173.9 ps      +0.6 ps      13.9 ps      -0.1 ps
+func   FF      scan in     329.6 ps      +0.6 ps      6.4 ps       -0.2 ps
+=====  ======  ==========  ============  ===========  ===========  ==========
+
+The difference is the model's slack minus flat slack. The full table of both
+modes and every group is in the run record.
+
+What you constrain and what you don't
+-------------------------------------
+
+Constrain the ports of the block as the table gives, both clocks and their
+uncertainty, and your own OCV derates on the block instance's delay arcs. Do
+not time the paths inside the block again, and do not add exceptions between
+``clk`` and ``pclk`` for the block: its crossings are bounded inside it. Do not
+use the delivered SDC at the SoC top as it is. It names registers inside the
+block as the reference pins of its budgets, and it holds the port drivers and
+loads of the block's own sign-off. Take from it only what your flat timing of
+the block needs.
 
 Scan
 ====
 
 The block has full scan in 16 chains. Chains 0 to 14 shift on ``clk`` and
-chain 15 on ``pclk``, each from ``scan_in[i]`` to ``scan_out[i]``. In shift
-mode both clocks run at 10 ns with ``scan_en`` at 1. Each flop of a chain
-inverts, so a chain of odd length returns the complement of what was shifted
-in. The view ``mokolo_sgm_scan_chains.tsv`` lists every chain's flops in
-shift order for the SoC's test program. The clock tree stage writes it, since
-it orders the chains again along the tree, and the placement stage's order
-(``scan_chains.tsv`` in the build folder) does not hold for the final
-netlist.
+chain 15 on ``pclk``, each from ``scan_in[i]`` to ``scan_out[i]``, with 635 to
+638 flops on ``clk`` and 112 on ``pclk``. Both clocks run at 10 ns in shift
+mode, with ``scan_en`` at 1. Each flop of a chain inverts, so a chain of odd
+length returns the complement of what was shifted in. The view
+``mokolo_sgm_scan_chains.tsv`` lists every chain's flops in shift order for
+your test program.
 
-Starting the block
-==================
+Scan enable
+-----------
 
-After any reset, wait until STATUS.CORE_ACTIVE is 1, write the configuration,
-write COMMIT, and then write START once the producer will begin at a frame
-start. *Mokolo-SGM interface*, section Starting the block, gives each
-sequence in full.
+Both sign-off modes hold ``scan_en`` by case analysis, so ``scan_en_timing.py``
+times it as an input at the shift period on each clock. Launch ``scan_en`` from
+a flop on the shift clock after the last shift edge. It must settle at every
+scan flop and clock gate before the capture edge one period later, and its
+change must not reach them before the hold window of the last shift edge has
+closed. The same holds for the return from capture to shift. Counted from each
+clock's mean arrival at the block's registers, ``scan_en`` must reach the
+block's pin inside this window (``release_1_0``):
+
+========  ==========================  ======================
+Clock     Earliest                    Latest
+========  ==========================  ======================
+``clk``   69 ps before the edge (FF)  6.73 ns after it (SS)
+``pclk``  8 ps before the edge (FF)   9.54 ns after it (SS)
+========  ==========================  ======================
+
+Any flop of the SoC on the same clock meets the earliest bound, since its
+clock-to-output delay alone exceeds it. The tree from the pin to the 9,642
+scan flops and 98 clock gates takes up to 3.16 ns at SS.
+
+Power
+=====
+
+The block's supply nets are ``VDD`` and ``VSS`` at 0.7 V nominal. At the
+workload of the bench (one frame at one pixel every 8 cycles, at TT) the block
+draws 99.2 mW (``release_1_0``, sign-off's ``power`` check). Of this,
+77.8 mW is counted for the seven SRAMs, from their Liberty views together
+with the specification's assumption of 9 mW for each 256x256 and 2 mW for the
+256x32, so the SRAM share is an estimate.
+
+Connect the SoC's bumps to the M9 straps of the block, one pair of straps on
+each bump column of 50 um. With its feed points on the M9 strap segments under
+the bump pads, the block's own static IR drop is 1.70% of the supply on
+``VDD`` and 1.61% on ``VSS`` (``release_1_0``), against the 3% that the
+specification gives the block from its feed points down. The drop of the SoC's
+bumps and grid above the feed points adds to it, so budget that share at the
+SoC level.
+
+SRAM views
+==========
+
+The kit's SRAM timing views are typical only. The block times them with 10%
+derates in place of 5%, but every figure that involves an SRAM (its read and
+write paths, its clock arrival, its power) is an estimate, and your timing of
+paths through the block inherits that. Replace them with the characterized
+views of your memory supplier and time the block again.
+
+Known weaknesses
+================
+
+These are the open items of release 1.0 that concern the SoC. The README
+lists them all.
+
+* Hold at FF passes by 3.3 ps on the worst path inside the block, and
+  every path through an SRAM rests on the kit's typical SRAM views.
+* The GDS holds the SRAMs as empty cells.
+* The timing models' check arcs are scalar. They hold for input transitions
+  near those of the block's own drivers (section Timing models).
+* The left path has no placement region of its own. Its paths meet timing
+  where the placer puts them.

@@ -810,3 +810,13 @@ Timing targets gives them (470 ps for ``rst_n``, 2 ns for ``presetn``). The
 sign-off limits bound the die area to 45,420 um2, the outline's 45,419.6 um2,
 and the floorplan check holds the core's width and height.
 
+
+Release 1.0
+===========
+
+Release 1.0 is built from the sources of commit ``596626f``. A clean rebuild
+of that commit ran the whole sign-off, with and without ``--release``, and
+both runs gave SIGNOFF PASS (run ``release_1_0``). The RTL is that of the
+freeze. Its layout differs from the layout of the freeze sign-off by the hold
+repair from ``scan_en`` and the slew repair on the extracted routes, which the
+flow added after the freeze (45,595 cells against 45,593).
