@@ -75,10 +75,11 @@ $(CI_MODES): ci-mode-%: $(BUILD)/3_place.odb
 
 # continuous integration: model, bench, mutants and coverage, the flow through placement and its checks
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+SIGNOFF_ECO := signoff run signoff/$(DESIGN)_1_1.toml -j $(THREADS)
 CI_LOGS := build/ci
-CI_BRANCHES := function layout
+CI_BRANCHES := function function-eco layout
 
-# The two branches run side by side, each into its own log, which is printed again at the
+# The branches run side by side, each into its own log, which is printed again at the
 # end if it failed. Placement keeps THREADS, since it repeats exactly only at one count.
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -101,10 +102,14 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
-# model tests and the checks that need only the sources
+# model tests and the checks that need only the sources, of 1.0 and of the patched 1.1 copy
 ci-function:
 	$(PYTHON) -m pytest -q tests
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+
+ci-function-eco: eco-sources
+	cd build/$(DESIGN)_1_1/src && $(PYTHON) -m pytest -q -p no:cacheprovider tests
+	$(SIGNOFF_ECO) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_1_1
 
 # The checks of the placed block only read it, so they run together and each prints its
 # output whole when it ends.
@@ -117,7 +122,7 @@ ci-early: $(BUILD)/3_place.odb
 ci-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py
 
-.PHONY: $(CI_MODES) ci-function ci-layout ci-early ci-floorplan
+.PHONY: $(CI_MODES) ci-function ci-function-eco ci-layout ci-early ci-floorplan
 
 # whole sign-off from the sources: every stage to GDS, the views, the project's scripts, then the command
 signoff: $(BUILD)/3_place.png $(BUILD)/6_final.odb $(BUILD)/6_final.png views
@@ -137,3 +142,4 @@ clean:
 
 FORCE:
 include flow/backend.mk
+include flow/eco.mk

@@ -7,16 +7,20 @@ design work. The review worked concrete cases through the plan and kept only
 faults that it could show with a failing case. Rows DR1 to DR11 are its
 findings. Rows R1 to R5 are further faults found afterwards by reading the
 plan. Rows L1 to L5 are faults found by a review of the signed-off layout and
-its hand-off views. Every fix is part of *Mokolo-SGM specification* and *Mokolo-SGM
-interface*. A later change of the architecture gets the same review and adds
-its rows here.
+its hand-off views. Rows E1 to E5 are the findings of the same kind of
+review on the change of release 1.1, the low-confidence flag added as an ECO
+on the routed 1.0 layout. Every fix is part of *Mokolo-SGM specification* and
+*Mokolo-SGM interface*. A later change of the architecture gets the same
+review and adds its rows here.
 
 A serious fault gives wrong results or misses a target. A minor one has a
 local fix or was an omission in the estimates.
 
 Bench runs are named ``test=NAME``. The assertions are those in the RTL
 (section Verification of the specification), and the flow runs are recorded
-in the run records.
+in the run records. The scripts of rows E1 to E5 run on the 1.1 database in
+``build/mokolo_sgm_1_1``, and the sign-off checks named there are those of
+the 1.1 configuration.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +255,61 @@ in the run records.
        of the delay and the OCV cost of the non-common tree, and the
        integration notes give latency and skew per clock and corner.
      - ``clock_trees.py`` in the release run; fault ``clock_sram_pin_open``
+   * - E1
+     - The ``clk`` chains of 1.0 hold 635 to 638 flops against a limit of
+       640. Stitching the eight new core-copy flops into the nearest chain
+       gives it 643 to 646. A new ``pclk`` flop of ``u_regs`` stitched into a
+       nearby ``clk`` chain gives a chain clocked by both clocks, whose shift
+       path crosses between them.
+     - serious
+     - Every new ``pclk`` flop goes on chain 15. The new ``clk`` flops are
+       spread over the chains with room, each next to a flop on the same
+       clock net, and the chain view is written again.
+     - ``check_floorplan.py`` (chain lengths and clocks) and
+       ``scan_shift.py`` (every chain) on the 1.1 database, both run by
+       ``make signoff``
+   * - E2
+     - The output queue slots, the transfer registers and the core copy are
+       gated register groups. A new queue bit of slot 1 hung on the gated
+       clock of slot 0 is clocked only when slot 0 changes. While
+       ``dsp_ready`` is low slot 0 holds, so a result loaded into slot 1
+       misses its flag. A new transfer bit on an ungated leaf follows the
+       shadow register while a commit is pending.
+     - serious
+     - Each new flop hangs on the gated clock net of its siblings, or on an
+       ungated leaf of its own clock where its group is ungated. The core
+       copy of CONF_MIN has no reset, like the rest of the copy.
+     - ``equiv`` of the 1.1 sign-off (final netlist against the
+       resynthesized patched RTL). The 1.1 bench runs, with a flagged pixel
+       in queue slot 1 while ``dsp_ready`` is low and a PENALTY write during
+       a pending commit.
+   * - E3
+     - Write PENALTY = 0x00FF_780A and read it back. ``apb_prdata[23:16]``
+       has no flops of its own in 1.0 (its bits are tied low or share the
+       flop of the ID bits), so it reads 0x0000_780A.
+     - serious
+     - Up to eight more read-data flops on ``pclk`` for
+       ``apb_prdata[23:16]``, so 1.1 adds up to 36 scan flops. ID bits 1 and
+       0 change with the new ID value.
+     - The 1.1 bench runs, with a read-back of every CONF_MIN value written.
+       ``equiv`` of the 1.1 sign-off.
+   * - E4
+     - A 1.1 configuration that keeps the lists of 1.0 names each transfer
+       and core-copy bus of the qualified crossing except the new one, so the
+       crossings check fails. It also still allows ``dsp_data[7]`` and
+       ``apb_prdata[23:16]`` as constant outputs, which would hide a flag or
+       a read-back stuck at 0.
+     - minor
+     - The 1.1 configuration lists the new transfer and core-copy flops in
+       the crossing, and drops those allowances and that of the unread
+       ``apb_pwdata[23:16]``.
+     - ``crossings`` and ``structure`` of the 1.1 sign-off
+   * - E5
+     - 1.1 views committed in ``views/`` beside those of 1.0 are compared by
+       the 1.0 configuration with a 1.0 build, whose timing models differ, so
+       the ``rebuilt`` check of 1.0 fails.
+     - minor
+     - The views of 1.1 go in ``views_1_1/``, with ``rebuilt`` entries of
+       their own in the 1.1 configuration. ``views/`` keeps the views of 1.0.
+     - ``rebuilt`` of both sign-off runs (``views/`` for 1.0, ``views_1_1/``
+       for 1.1)

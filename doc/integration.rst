@@ -3,16 +3,156 @@ Mokolo-SGM integration notes
 ==============================
 
 Mokolo-SGM is delivered as one flat ASAP7 hard block, ``mokolo_sgm``, of
-45,595 standard cells and seven SRAM macros. It routes its signals on M2 to M7
-and uses M8 and M9 for its supply straps, whose M9 straps are its supply pins.
-These notes give you what the SoC needs to place, connect, time and start the
-block. The ports, streams and registers are specified in *Mokolo-SGM
-interface*, and the function, timing targets and floorplan in *Mokolo-SGM
-specification*.
+about 46,000 standard cells (45,595 in release 1.0) and seven SRAM macros.
+It routes its signals on M2 to M7 and uses M8 and M9 for its supply straps,
+whose M9 straps are its supply pins. These notes give you what the SoC needs
+to place, connect, time and start the block. The ports, streams and
+registers are specified in *Mokolo-SGM interface*, and the function, timing
+targets and floorplan in *Mokolo-SGM specification*.
 
-Every figure here comes from the run ``release_1_0``, the sign-off of a clean
-rebuild of release 1.0, unless another run is named. Its record is kept with
-the other run records.
+Release 1.1 is the current release. It adds a low-confidence flag to each
+result, and it is made as a functional ECO on the routed layout of release
+1.0, so the block keeps the outline, pins and placement that you integrate
+for 1.0. Section Release 1.1 gives what changes for the SoC and the figures of
+1.1. The other sections give the figures of release 1.0, from the run
+``release_1_0``, the sign-off of a clean rebuild of release 1.0, unless
+another run is named. Its record is kept with the other run records.
+
+Release 1.1
+===========
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - PENALTY (0x0C) bits 23 to 16
+     - read 0, ignored on write
+     - CONF_MIN, read and write, reset value 0
+   * - ``dsp_data[7]``
+     - 0
+     - LOW_CONFIDENCE, straight from a flop like the other result bits
+   * - ID (0x14)
+     - 0x53474D01
+     - 0x53474D02
+   * - Committed abstract and timing models
+     - ``views/``
+     - ``views_1_1/``
+   * - Other views (GDS, netlist, SPEF, SDC, scan chains)
+     - ``build/mokolo_sgm/views/``
+     - ``build/mokolo_sgm_1_1/views/``
+
+Software written for 1.0 runs on 1.1 with the same results as long as it
+writes 0 into PENALTY bits 23 to 16, because CONF_MIN = 0 flags no pixel.
+Read ID to tell the releases apart. *Mokolo-SGM interface* gives CONF_MIN and
+the flag in full.
+
+In the timing models of 1.0, ``dsp_data[7]`` and ``apb_prdata[19]``,
+``[20]``, ``[21]`` and ``[23]`` have no output arc, and ``apb_pwdata[23:16]``
+has no setup or hold check, because 1.0 ties those outputs low and leaves
+those inputs unread. In 1.1 these outputs come from flops and these inputs
+are read, and the models of ``views_1_1/`` carry their arcs. Read those
+models in place of the 1.0 ones, and give these pins the budgets of their
+port group (424 ps for ``dsp_*``, 1.6 ns for ``apb_*``).
+
+What stays
+----------
+
+These stay as they are for 1.0:
+
+* the die, the core and the outline (section Outline and pins),
+* every pin's name, layer and position, and the port order of the module,
+* the port budgets, the drivers and loads that they assume, and the
+  uncertainty (section Port timing),
+* the clocks and resets, with no new clock and no constraint of the SoC's
+  between ``clk`` and ``pclk`` (section Clocks and resets),
+* 16 scan chains, 15 on ``clk`` and chain 15 on ``pclk``, shifted at 10 ns,
+* the supply pins, the feed points and the SRAMs with their views.
+
+The 1.1 sign-off holds the ports, pins, pin order, outline and the placement
+of every 1.0 cell to the final 1.0 database (its ``frozen`` check), and it
+includes the same limits as that of 1.0.
+
+Figures of release 1.1
+----------------------
+
+The ECO run ``eco_1_1`` builds the 1.1 database, and the sign-off run
+``release_1_1`` judges it. The last column names the section that gives the
+figure of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 14 22
+
+   * - Figure
+     - Release 1.1
+     - Run
+     - 1.0 figure in
+   * - Standard cells in the final netlist
+     - ``[eco_1_1]``
+     - ``eco_1_1``
+     - the introduction
+   * - Cells added by the ECO, 1.0 cells moved
+     - ``[eco_1_1]``, ``[eco_1_1]``
+     - ``eco_1_1``
+     -
+   * - Flops on ``clk``, on ``pclk``
+     - ``[eco_1_1]``, ``[eco_1_1]``
+     - ``eco_1_1``
+     - Clock latency
+   * - Flops on the ``clk`` chains, on chain 15
+     - ``[eco_1_1]`` to ``[eco_1_1]``, ``[eco_1_1]``
+     - ``eco_1_1``
+     - Scan
+   * - ``clk`` latency at SS, mean over the flops, and skew
+     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - ``release_1_1``
+     - Clock latency
+   * - ``clk`` latency at FF, mean over the flops, and skew
+     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - ``release_1_1``
+     - Clock latency
+   * - ``pclk`` latency at SS, mean over the flops, and skew
+     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - ``release_1_1``
+     - Clock latency
+   * - ``pclk`` latency at FF, mean over the flops, and skew
+     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - ``release_1_1``
+     - Clock latency
+   * - Largest difference of the timing models from flat timing, SS and FF
+     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - ``release_1_1``
+     - Timing models
+   * - ``scan_en`` window on ``clk``, earliest (FF) and latest (SS)
+     - ``[release_1_1]`` ps before, ``[release_1_1]`` ns after
+     - ``release_1_1``
+     - Scan enable
+   * - ``scan_en`` window on ``pclk``, earliest (FF) and latest (SS)
+     - ``[release_1_1]`` ps before, ``[release_1_1]`` ns after
+     - ``release_1_1``
+     - Scan enable
+   * - Power at the workload, TT, and of it the SRAMs
+     - ``[release_1_1]`` mW, ``[release_1_1]`` mW
+     - ``release_1_1``
+     - Power
+   * - Static IR drop on ``VDD`` and ``VSS``
+     - ``[release_1_1]`` %, ``[release_1_1]`` %
+     - ``release_1_1``
+     - Power
+   * - Worst hold slack at FF inside the block
+     - ``[release_1_1]`` ps
+     - ``release_1_1``
+     - Known weaknesses
+
+Balance your clock tree to the 1.1 latencies when you integrate 1.1. The
+power check of 1.1 counts the SRAMs in the same way as that of 1.0 (section
+Power).
 
 Views
 =====
@@ -46,6 +186,12 @@ View                             Content                                        
 
 The kit ships no layout for its SRAMs, so the GDS holds them as empty cells.
 Merge the SRAM layouts of your memory supplier before tape-out.
+
+The ECO of release 1.1 writes the same set of views from the 1.1 database
+into ``build/mokolo_sgm_1_1/views/``, and the abstract and timing models of
+1.1 are committed in ``views_1_1/``. ``views/`` keeps those of 1.0, and the
+sign-off of each release checks the folder of that release against a clean
+rebuild.
 
 Outline and pins
 ================
@@ -223,7 +369,8 @@ chain 15 on ``pclk``, each from ``scan_in[i]`` to ``scan_out[i]``, with 635 to
 mode, with ``scan_en`` at 1. Each flop of a chain inverts, so a chain of odd
 length returns the complement of what was shifted in. The view
 ``mokolo_sgm_scan_chains.tsv`` lists every chain's flops in shift order for
-your test program.
+your test program. Release 1.1 adds its flops to the 1.0 chains, so take the
+chain view of the release that you integrate.
 
 Scan enable
 -----------
@@ -253,10 +400,50 @@ Power
 
 The block's supply nets are ``VDD`` and ``VSS`` at 0.7 V nominal. At the
 workload of the bench (one frame at one pixel every 8 cycles, at TT) the block
-draws 99.2 mW (``release_1_0``, sign-off's ``power`` check). Of this,
-77.8 mW is counted for the seven SRAMs, from their Liberty views together
-with the specification's assumption of 9 mW for each 256x256 and 2 mW for the
-256x32, so the SRAM share is an estimate.
+draws 99.2 mW (``release_1_0``, sign-off's ``power`` check). The table splits
+it as that check computed it. The figures come from the check's report
+(``build/signoff/mokolo_sgm/report.json`` of ``release_1_0``) and from its
+table of each instance's internal, switching and leakage power
+(``power/instances.tsv`` beside it). The ``--release`` run of
+``release_1_0`` gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - Part
+     - Power
+     - Taken from
+   * - Standard cells (clock network 6.2 mW, sequential 8.5 mW,
+       combinational 6.7 mW)
+     - 21.4 mW
+     - the cells' TT Liberty views, the workload's activity and the extracted
+       parasitics
+   * - SRAMs, internal power
+     - 20.1 mW
+     - the SRAMs' Liberty views at the workload's activity, about 2.87 mW
+       for each of the seven
+   * - SRAMs, switching power of the nets that their outputs drive
+     - 0.8 mW
+     - the workload's activity and the extracted parasitics
+   * - SRAMs, leakage
+     - 0.9 mW
+     - the SRAMs' Liberty views, 128.9 uW each
+   * - SRAMs, the specification's assumption (6 x 9 mW + 2 mW)
+     - 56.0 mW
+     - added by the check to each SRAM instance, on top of its Liberty figure
+   * - Total
+     - 99.2 mW
+     -
+
+So 77.8 mW is counted for the seven SRAMs, 21.8 mW of it from their Liberty
+views and 56.0 mW from the specification's assumption. The check adds the
+assumption to what the views give and does not replace it, so the 99.2 mW
+holds the 56 mW once. Do not add the specification's SRAM power to
+the block's figure again. Both SRAM parts are estimates, because the kit's
+SRAM views are typical only (section SRAM views). When you have your memory
+supplier's figures for this workload, take out the whole 77.8 mW and put
+theirs in its place. The standard cells keep their 21.4 mW.
 
 Connect the SoC's bumps to the M9 straps of the block, one pair of straps on
 each bump column of 50 um. With its feed points on the M9 strap segments under
@@ -279,7 +466,9 @@ Known weaknesses
 ================
 
 These are the open items of release 1.0 that concern the SoC. The README
-lists them all.
+lists them all. Release 1.1 is built on the 1.0 layout with the same SRAM
+views, so they concern 1.1 as well, with the hold figure of 1.1 (section
+Release 1.1).
 
 * Hold at FF passes by 3.3 ps on the worst path inside the block, and
   every path through an SRAM rests on the kit's typical SRAM views.

@@ -6,8 +6,9 @@ Mokolo-SGM interface
 disparity and confidence stream on its east edge. Both streams are
 valid/ready streams on ``clk``. The configuration and status are reached over
 APB3 on ``pclk``, which is asynchronous to ``clk``. This document gives what
-you see at the ports and registers. The function, the timing and the reasons
-behind the rules are in *Mokolo-SGM specification*.
+you see at the ports and registers of release 1.1. The function, the timing
+and the reasons behind the rules are in *Mokolo-SGM specification*. Release
+1.0 differs only in three places, listed in section Release 1.0.
 
 
 Ports
@@ -99,7 +100,8 @@ and out. Every output of the streams and of APB comes straight from a flop.
      - 16
      - clk
      - 424 ps out
-     - Disparity in bits 5 to 0, zero in 7 to 6, confidence in 15 to 8
+     - Disparity in bits 5 to 0, zero in bit 6, LOW_CONFIDENCE in bit 7,
+       confidence in 15 to 8
    * - ``dsp_stripe``
      - out
      - 1
@@ -231,17 +233,25 @@ the same cycle, and once it is high, ``dsp_data``, ``dsp_stripe`` and
 change in any cycle. Results leave in input order, one per pixel, with the
 tags the pixel came in with. A cancelled or discarded pixel gives no result.
 
-============  =========================================
+============  ==========================================================
 Bits          ``dsp_data``
-============  =========================================
+============  ==========================================================
 5 to 0        disparity D
-7 to 6        zero
+6             zero
+7             LOW_CONFIDENCE, 1 when the confidence is below CONF_MIN
 15 to 8       confidence, saturated to 255
-============  =========================================
+============  ==========================================================
+
+LOW_CONFIDENCE compares the confidence of bits 15 to 8 with the CONF_MIN of
+the frame to which the pixel belongs, that is the value that the core took
+with that frame's configuration. With CONF_MIN = 0 the bit is always 0, and
+the results equal those of release 1.0.
 
 The output queue holds four pixels. The sequencer starts a pixel only when
 the queue has room for it, so no result is ever lost or reordered by
-back-pressure.
+back-pressure. The flag is computed when a result enters the queue and is part
+of the queued result, so it stays with its pixel while the result waits, and
+a commit that changes CONF_MIN never changes a result that is already queued.
 
 
 Registers
@@ -280,8 +290,9 @@ Unused bits read 0 and are ignored on write.
    * - 0x0C
      - PENALTY
      - RW
-     - [7:0] P1, [15:8] P2, with P1 < P2 <= 128
-     - 0x0000_780A (P1 = 10, P2 = 120)
+     - [7:0] P1, [15:8] P2, with P1 < P2 <= 128. [23:16] CONF_MIN, 0 to
+       255.
+     - 0x0000_780A (P1 = 10, P2 = 120, CONF_MIN = 0)
    * - 0x10
      - STATUS
      - R, bit 0 W1C
@@ -291,12 +302,17 @@ Unused bits read 0 and are ignored on write.
    * - 0x14
      - ID
      - R
-     - 0x53474D01
-     - 0x53474D01
+     - 0x53474D02
+     - 0x53474D02
 
 WIDTH, HEIGHT and PENALTY are shadow registers. They take effect only after
 COMMIT, which copies all three, and the core takes the copy between frames.
 Reading them returns the shadow values, not the ones the core uses.
+
+A PENALTY write sets P1, P2 and CONF_MIN together. Every CONF_MIN value is
+legal, but a write that is refused for its P1 or P2 leaves CONF_MIN unchanged
+as well. To change CONF_MIN alone, write it with the P1 and P2 that PENALTY
+reads back.
 
 COMMIT_PENDING and START_PENDING read 1 from the write of the request until
 its four-phase handshake has ended. A pending bit that clears does not tell
@@ -347,8 +363,9 @@ in reset in every cycle after an edge that samples its reset low.
   no APB transfer completes in such a cycle.
 * A reset of one domain leaves the other running. A core reset alone empties
   the pipeline and clears CONFIGURED and RUNNING, and the registers keep their
-  values. An APB reset alone returns the registers to their reset values and
-  the traffic goes on.
+  values. An APB reset alone returns the registers to their reset values
+  (CONF_MIN = 0), and the traffic goes on with the core's configuration, its
+  CONF_MIN included.
 
 
 Where requests meet
@@ -362,8 +379,10 @@ Where requests meet
      - Outcome
    * - APB write of WIDTH, HEIGHT or PENALTY during a pending commit
      - The write is accepted and changes the shadow register. The pending
-       commit carries the values copied at its COMMIT write. The new value
-       waits for the next COMMIT.
+       commit carries the values copied at its COMMIT write, CONF_MIN
+       included. The new value waits for the next COMMIT.
+   * - PENALTY write with a new CONF_MIN and P1 >= P2 or P2 > 128
+     - Refused with PSLVERR. P1, P2 and CONF_MIN keep their values.
    * - COMMIT while a commit is pending
      - Refused with PSLVERR and nothing changes, START in the same write
        included.
@@ -376,7 +395,14 @@ Where requests meet
        next frame runs with the old configuration and the commit is taken at
        its end. Which of the two happens for a request that arrives within a
        few cycles of the last beat is free. A configuration never changes
-       within a frame.
+       within a frame, so all pixels of a frame are flagged against one
+       CONF_MIN.
+   * - COMMIT that changes CONF_MIN while results of the old frame are still
+       queued (``dsp_ready`` low)
+     - The core waits for its pipeline, not for the queue, so it may take the
+       commit while old results wait. They keep the flags computed with the
+       old CONF_MIN and leave first, in order. Every pixel of the frames
+       after the commit is flagged with the new value.
    * - COMMIT while no frame is open (after a core reset, or when the
        stream has stopped at a frame end)
      - Taken as soon as the request reaches the core.
@@ -398,11 +424,16 @@ Where requests meet
      - Consumed with no effect. START_PENDING clears when the handshake ends.
    * - START while START_PENDING
      - Refused with PSLVERR.
+   * - APB reset alone while the core runs with CONF_MIN above 0
+     - PENALTY reads 0x0000_780A, and the core keeps its CONF_MIN, so
+       the flags of later results are as before. A later COMMIT copies the
+       shadow values, so write PENALTY again before it, or the frames after
+       that commit are flagged against CONF_MIN = 0.
    * - APB reset during a pending commit
      - The request is dropped. If the core had already taken it, it stands.
        The core runs with either the old or the committed configuration,
-       never a mix, and you cannot tell which from CONFIGURED. Write the
-       shadow registers and COMMIT again to be sure.
+       CONF_MIN included, never a mix, and you cannot tell which from
+       CONFIGURED. Write the shadow registers and COMMIT again to be sure.
    * - APB reset during a pending START
      - As for a commit. RUNNING shows whether the core took it.
    * - Tag mismatch whose beat is itself the stripe 1 row end
@@ -432,6 +463,11 @@ Where requests meet
        at a frame start after COMMIT and START.
    * - Result transferred at the edge that first samples ``rst_n`` low
      - The result has left the block. Results still queued are lost.
+   * - Core reset alone while the core runs with CONF_MIN above 0
+     - Queued results are lost with their flags. PENALTY keeps its value,
+       CONF_MIN included, and the commit that must follow the reset reloads
+       the core's CONF_MIN from it. No result leaves between the reset and
+       that commit.
    * - APB write completing at the edge that first samples ``presetn`` low
      - It may be lost. A COMMIT or START in it behaves like a request pending
        at an APB reset.
@@ -439,7 +475,7 @@ Where requests meet
      - No new pixel starts. The pixels already started finish into the
        queue, and ``cost_ready`` falls when the skid buffer is full. When
        ``dsp_ready`` rises the results leave in order and the stream resumes.
-       Nothing is lost or repeated.
+       Nothing is lost or repeated, and each result keeps its flag.
    * - APB access in the first cycle after ``presetn`` rises
      - Served with zero wait states. Reads return reset values, and STATUS
        bits 1 to 3 may still read 0.
@@ -460,7 +496,7 @@ After both resets, at power-up:
 
 1. Wait until STATUS.CORE_ACTIVE reads 1.
 2. Write WIDTH, HEIGHT and PENALTY. The reset values give W = 128, H = 1080,
-   P1 = 10 and P2 = 120.
+   P1 = 10, P2 = 120 and CONF_MIN = 0, which flags no pixel.
 3. Write CTRL = 0x1 (COMMIT) and poll until CTRL reads 0 and
    STATUS.CONFIGURED reads 1.
 4. Write CTRL = 0x2 (START) and poll until STATUS.RUNNING reads 1.
@@ -472,8 +508,8 @@ You can write steps 3 and 4 as one write of CTRL = 0x3.
 After a core reset alone:
 
 1. Wait until STATUS.CORE_ACTIVE reads 1 and CTRL reads 0.
-2. The shadow registers still hold their last values. Write them only if the
-   configuration must change.
+2. The shadow registers still hold their last values, CONF_MIN included.
+   Write them only if the configuration must change.
 3. Write COMMIT and START as in steps 3 and 4 above.
 4. The producer restarts at row 0 of a frame. The results of the interrupted
    frame that had not left the block are lost, so that frame must be sent
@@ -483,4 +519,23 @@ After an APB reset alone, the core goes on with its own configuration and
 RUNNING stays set. The shadow registers hold their reset values and TAG_ERROR
 is clear. No START is needed. If a commit was pending when ``presetn`` fell,
 write the shadow registers and COMMIT again, and the commit is taken at the
-next frame boundary.
+next frame boundary. Any later COMMIT copies the shadow registers, so write
+all of them again before it, PENALTY with its CONF_MIN included.
+
+
+Release 1.0
+===========
+
+Release 1.0 has the same ports, streams, registers and rules as release 1.1,
+with these three differences:
+
+======================  ===========================================  ==============================
+Item                    Release 1.1                                  Release 1.0
+======================  ===========================================  ==============================
+PENALTY bits 23 to 16   CONF_MIN, read and write, reset value 0      read 0, ignored on write
+``dsp_data[7]``         LOW_CONFIDENCE                               0
+ID                      0x53474D02                                   0x53474D01
+======================  ===========================================  ==============================
+
+The rows of section Where requests meet that concern CONF_MIN or the flag do
+not apply to 1.0, and the other rows hold for both releases.

@@ -6,8 +6,10 @@ Mokolo-SGM (top module ``mokolo_sgm``) is the semi-global matching aggregator
 of the driver-assist stereo SoC. It takes the matching-cost volume that the
 cost block streams in, aggregates it along four raster-order paths (left,
 top-left, top and top-right) and returns one disparity and one confidence for
-every pixel. Two image stripes of up to 128 columns are processed together,
-interleaved pixel by pixel.
+every pixel. Each result also carries a low-confidence flag, set when the
+pixel's confidence is below a threshold that software writes. Two image
+stripes of up to 128 columns are processed together, interleaved pixel by
+pixel.
 
 A pixel has 64 disparities, and each path works on eight of them per cycle,
 so a pixel takes eight cycles. At the core clock of 941 ps (1.063 GHz) the
@@ -19,6 +21,13 @@ The block is closed as one flat ASAP7 block of about 50,000 standard cells and
 seven SRAM macros. Its ports, streams and registers are given in *Mokolo-SGM
 interface*. The Python model in ``model/`` is the reference for every result,
 and the results are bit-exact against it.
+
+This specification describes release 1.1, which adds the low-confidence flag
+to release 1.0. In release 1.0, PENALTY bits 23 to 16 read 0 and are ignored
+on write, ``dsp_data[7]`` is 0 and ID reads 0x53474D01 (*Mokolo-SGM
+interface*, section Release 1.0). With CONF_MIN = 0, release 1.1 gives the
+results of release 1.0. Sections Release 1.0 and Release 1.1 say
+how each is built.
 
 
 Function
@@ -86,6 +95,18 @@ Sum, disparity and confidence
 
 With 64 disparities a d with \|d - D\| > 1 always exists. Every tie, in a
 path winner and in D, goes to the lowest disparity.
+
+Low-confidence flag
+-------------------
+
+::
+
+    low(p) = 1 when conf(p) < CONF_MIN(f), else 0
+
+Here conf(p) is the saturated confidence above and f is the frame to which p
+belongs. CONF_MIN(f) is the value that the core took with the configuration of
+that frame (section Configuration and control). Every value from 0 to 255 is
+legal, and with CONF_MIN = 0 no pixel is flagged.
 
 Widths
 ------
@@ -164,17 +185,20 @@ producer at a frame start.
 Configuration and control
 =========================
 
-The configuration (W, H, P1 and P2) is written over APB into shadow registers
-in the ``pclk`` domain. Writing them never changes what the core uses. Setting
-COMMIT copies all shadow registers into transfer registers, which
-``presetn`` does not reset and which stay unchanged until the commit handshake
-has fully ended. The copy crosses to the core through a four-phase request
-and acknowledge handshake, with a two-flop synchronizer each way. The register
-addresses and fields are given in *Mokolo-SGM interface*, section Registers.
+The configuration (W, H, P1, P2 and CONF_MIN) is written over APB into shadow
+registers in the ``pclk`` domain. Writing them never changes what the core
+uses. Setting COMMIT copies all shadow registers into transfer registers,
+which ``presetn`` does not reset and which stay unchanged until the commit
+handshake has fully ended. The copy crosses to the core through a
+four-phase request and acknowledge handshake, with a two-flop synchronizer
+each way. The register addresses and fields are given in *Mokolo-SGM
+interface*, section Registers.
 
 The core keeps its own copy of the configuration, which ``rst_n`` clears to
-"not configured". It takes a pending commit only with its pipeline empty and
-no frame open:
+"not configured". The fields of the copy, CONF_MIN included, have no reset.
+The core accepts no beat after a core reset until a new commit has reloaded
+all fields, so the old values are not used. It takes a pending commit only
+with its pipeline empty and no frame open:
 
 * When no frame is open (after a core reset, or after a frame has ended and
   before a beat of the next one has been accepted), it takes the commit as
@@ -223,17 +247,19 @@ A reset of one domain leaves the other running.
 =====================  =============================================  ==========================================
 Reset alone            Its own domain                                 The other domain
 =====================  =============================================  ==========================================
-``rst_n``              Every pixel in flight is dropped and the       The APB registers keep their values.
-                       output queue is emptied. The core's copy is    STATUS shows CONFIGURED, RUNNING and
-                       cleared (CONFIGURED = 0) and RUNNING = 0.      CORE_ACTIVE as 0 once they have crossed.
-                       A tag-error request not yet acknowledged is
-                       lost.
-``presetn``            The shadow registers return to their reset     The core's copy, RUNNING and the
-                       values and TAG_ERROR is cleared. A pending     traffic are untouched.
-                       COMMIT or START request is dropped. One that
-                       the core has already taken stands, so the
-                       core runs with either the old or the
-                       committed configuration, never a mix.
+``rst_n``              Every pixel in flight is dropped and the       The APB registers keep their values,
+                       output queue is emptied. The core's copy is    CONF_MIN included. STATUS shows
+                       cleared (CONFIGURED = 0) and RUNNING = 0,      CONFIGURED, RUNNING and CORE_ACTIVE as
+                       and the next commit reloads every field,       0 once they have crossed.
+                       CONF_MIN included. A tag-error request not
+                       yet acknowledged is lost.
+``presetn``            The shadow registers return to their reset     The core's copy, CONF_MIN included,
+                       values (CONF_MIN = 0) and TAG_ERROR is         RUNNING and the traffic are untouched,
+                       cleared. A pending COMMIT or START request     so the flags go on from the core's
+                       is dropped. One that the core has already      own CONF_MIN.
+                       taken stands, so the core runs with either
+                       the old or the committed configuration,
+                       never a mix.
 =====================  =============================================  ==========================================
 
 A beat that is transferred at the edge that first samples ``rst_n`` low
@@ -300,6 +326,31 @@ of the same pixel rewrites. Chunk c is therefore written at the later of its
 result and the edge at which chunk c+1 captures its window, and chunk 7 at its
 fixed latency. The min-plus result register holds chunk c until then, which
 is safe because chunk c+1's result comes at least two cycles after that edge.
+
+Output queue
+------------
+
+The sum block loads each result into the four-entry output queue, and the
+disparity stream is driven from its first entry, so each output bit comes
+straight from a flop. An entry holds 17 bits: the disparity, the confidence,
+LOW_CONFIDENCE and the two tags. The flag is computed as the result is
+loaded, from the core's CONF_MIN, and then moves with its entry. A result that
+waits under back-pressure keeps its flag, whatever happens to the core's
+CONF_MIN meanwhile.
+
+The confidence is the smaller of two saturated margins, one from the
+disparities below the winner and one from those above it. The flag is set
+when either margin is below CONF_MIN, which is the same as the smaller one
+being below it. The two compares then run beside the selection of the
+smaller margin rather than after it.
+
+The core takes a commit only after its pipeline has drained (16 cycles in
+which no chunk issues), and a result reaches the queue in fewer cycles than
+that.
+Every result of the old frame is therefore in the queue, flagged with the old
+CONF_MIN, before the core's copy changes, and the first pixel of the next
+frame is flagged with the new value. In release 1.0 an entry holds 16 bits
+and ``dsp_data[7]`` is tied to 0.
 
 
 SRAM schedule
@@ -414,7 +465,8 @@ Path                        ``sgm_path``         One per path: register file, ei
 Path-state register file    ``sgm_path_rf``      One per path, window read, write groups
 Disparity lane              ``sgm_lane``         32 in all, each the min-plus step of one disparity
 Path minimum and gradient   ``sgm_path_min``     8-way minimum and winner, running merge, gs
-Four-path sum               ``sgm_sum``          S(p,d), winner, confidence, four-pixel output queue
+Four-path sum               ``sgm_sum``          S(p,d), winner, confidence, low-confidence flag,
+                                                 four-pixel output queue
 Row sequencer               ``sgm_sequencer``    Counters, issue, SRAM schedule, staging buffers,
                                                  winner windows, tag check
 Registers                   ``sgm_regs``         APB slave, shadow and transfer registers, crossings,
@@ -584,19 +636,19 @@ Clocks and scan
 Only ``clk`` and ``pclk`` exist. Each signal that crosses between them is a
 listed synchronizer (``sgm_sync``) or a bus qualified by one:
 
-=================================  ===============  ===============================================
-Signal                             Direction        Scheme
-=================================  ===============  ===============================================
-COMMIT request                     pclk to clk      two-flop synchronizer
-START request                      pclk to clk      two-flop synchronizer
-Transfer registers (W, H, P1, P2)  pclk to clk      qualified bus, held while the COMMIT
-                                                    handshake lasts and sampled after the
-                                                    synchronized request
-TAG_ERROR acknowledge              pclk to clk      two-flop synchronizer
-COMMIT and START acknowledges      clk to pclk      two-flop synchronizers
-TAG_ERROR request                  clk to pclk      two-flop synchronizer
-CONFIGURED, RUNNING, CORE_ACTIVE   clk to pclk      two-flop synchronizers, independent levels
-=================================  ===============  ===============================================
+============================================  ===============  ===============================================
+Signal                                        Direction        Scheme
+============================================  ===============  ===============================================
+COMMIT request                                pclk to clk      two-flop synchronizer
+START request                                 pclk to clk      two-flop synchronizer
+Transfer registers (W, H, P1, P2, CONF_MIN)   pclk to clk      qualified bus, held while the COMMIT
+                                                               handshake lasts and sampled after the
+                                                               synchronized request
+TAG_ERROR acknowledge                         pclk to clk      two-flop synchronizer
+COMMIT and START acknowledges                 clk to pclk      two-flop synchronizers
+TAG_ERROR request                             clk to pclk      two-flop synchronizer
+CONFIGURED, RUNNING, CORE_ACTIVE              clk to pclk      two-flop synchronizers, independent levels
+============================================  ===============  ===============================================
 
 Every crossing keeps a maximum-delay bound in the constraints rather than a
 false path.
@@ -627,6 +679,13 @@ then by the leaf net at their clock pins. Neighbours on one leaf net share the
 tree above it, so their shift paths meet hold without buffers. A
 synchronizer's first stage always shifts straight into its second stage, so
 no chain ends on a first stage.
+
+Release 1.1 adds its flops to the chains of 1.0 without stitching them again.
+Every new ``pclk`` flop goes on chain 15. The new ``clk`` flops are spread over
+the ``clk`` chains that have room, each next to a flop on the same clock net,
+because the ``clk`` chains of 1.0 are within five flops of the limit. No chain
+may then exceed 640 flops or hold flops of both clocks, and the chain view of
+1.1 gives the new order.
 
 
 Floorplan
@@ -715,8 +774,11 @@ Static IR drop must stay within 3% of the supply on each rail. This is the
 block's own share, and the drop in the SoC grid above the feed points adds to
 it. The power assumed for the macros is 9 mW for each 256x256 SRAM and 2 mW
 for the 256x32, 56 mW in all, and the cells take their power from the
-activity of the bench's workload run. The two macro columns draw 18 mW each
-over 33 x 168 um, about 3.2 W/mm2, which is the densest load.
+activity of the bench's workload run. Sign-off's power check adds this
+assumption to what the SRAMs' Liberty views give for the same workload, and
+the drop is computed with the sum (*Mokolo-SGM integration notes*, section
+Power, gives the split). The two macro columns draw 18 mW each over 33 x 168
+um, about 3.2 W/mm2, which is the densest load.
 
 The feed points are the M9 strap segments under the SoC's bump pads, on a 50 um
 pitch for each rail, with a line of each rail running over each macro column.
@@ -773,6 +835,18 @@ Run                      Content
                          low bits.
 =======================  =====================================================================
 
+Release 1.1 adds bench runs for CONF_MIN and the flag, with their vectors, as
+patches to the testbench and the model (section Release 1.1). Together they
+must cover these cases:
+
+* a write and read-back of every CONF_MIN value from 0 to 255,
+* a flagged pixel that waits in queue slot 1 while ``dsp_ready`` is low,
+* a PENALTY write while a commit is pending,
+* a COMMIT that changes CONF_MIN while results of the old frame are still
+  queued,
+* ``presetn`` alone and ``rst_n`` alone in mid-frame with CONF_MIN above 0,
+* frames with CONF_MIN = 0, whose results must equal those of release 1.0.
+
 The workload run counts the cycles from the first to the last accepted cost
 beat, both included, and divides them by the number of pixels (beats / 8).
 At full rate this is exactly 8.0, the limit. Throughout every run the bench
@@ -799,7 +873,8 @@ RTL freeze status
 The RTL is frozen. The files in ``rtl/`` are those of commit ``183803c``,
 which the first whole sign-off run took through every stage. From the freeze
 on, an RTL change needs a reason from a report, a review finding or a failing
-test, and CI runs the coverage check.
+test, and CI runs the coverage check. Release 1.1 leaves these files as they
+are and changes the RTL in a patch (section Release 1.1).
 
 The outline is fixed with the RTL. The core is 235.44 x 189.0 um (aspect
 1.25) and the die 237.60 x 191.16 um, with the utilization at the floorplan
@@ -820,3 +895,84 @@ both runs gave SIGNOFF PASS (run ``release_1_0``). The RTL is that of the
 freeze. Its layout differs from the layout of the freeze sign-off by the hold
 repair from ``scan_en`` and the slew repair on the extracted routes, which the
 flow added after the freeze (45,595 cells against 45,593).
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the low-confidence flag as a functional change to the routed
+layout of release 1.0, so the 1.0 layout is kept wherever the flag does not
+reach. The 1.0 sources stay as they are and still build the 1.0 database, and
+one checkout builds both releases.
+
+Sources
+-------
+
+Every 1.1 change to a 1.0 file (RTL, constraints, model, testbench and
+vectors) is a unified diff in ``eco/``. ``make eco-sources`` copies the 1.0
+files into ``build/mokolo_sgm_1_1/src/`` and applies every patch of ``eco/``
+in name order with ``patch -p1``. The 1.1 RTL, constraints and design
+description are that patched copy. In the constraints of both modes, the
+bound on the crossing from the transfer registers to the core copy also names
+the new ``cfg_conf_min`` flops. The patched RTL goes through the unchanged
+synthesis script, and the equivalence check of 1.1 compares the final netlist
+with that one.
+
+The patched RTL adds these registers:
+
+==================================  =====  =======  =================================  ==========
+Register                            Clock  Flops    Loaded                             Reset
+==================================  =====  =======  =================================  ==========
+``u_regs.shadow_conf_min``          pclk   8        by an accepted PENALTY write       to 0 by
+                                                                                       ``presetn``
+``u_regs.transfer_conf_min``        pclk   8        at COMMIT                          none
+``u_regs.apb_prdata[23:16]``        pclk   up to 8  at every access                    to 0 by
+                                                                                       ``presetn``
+``u_regs.cfg_conf_min``             clk    8        when the core takes a commit       none
+``u_sum.queue_entry[slot][16]``     clk    4        with the result in its queue slot  none
+==================================  =====  =======  =================================  ==========
+
+In the 1.0 netlist one read-data flop drives every bit above 15 that can be
+1, since only ID sets those bits, and the others are tied low. 1.1 needs a
+flop for each CONF_MIN bit, so synthesis adds up to eight.
+
+Layout
+------
+
+The ECO is a Tcl script that opens the routed 1.0 database and writes the 1.1
+database into ``build/mokolo_sgm_1_1/``. It works in these steps:
+
+1. It creates the new cells and nets, named like those of the synthesized
+   netlist of the patched RTL.
+2. It places them in free sites beside the cells that they connect to and
+   moves no 1.0 cell.
+3. It hangs each new flop on the clock net of its siblings, behind the clock
+   gate that the synthesized netlist gives its register group, or on an
+   ungated leaf of its own clock where the group is ungated. The transfer
+   registers, the core copy and each queue slot are gated groups, and a flop
+   on another group's leaf would load in the wrong cycles.
+4. It puts the new flops on the scan chains as section Clocks and scan gives
+   and writes the new chain order.
+5. It routes the changed nets incrementally, repairs setup, hold, slew and
+   capacitance on the nets that it touched, extracts the parasitics and writes
+   the database, the GDS and the views.
+
+The hand-off views of 1.1 are committed in ``views_1_1/``, and those of 1.0
+stay in ``views/``.
+
+Sign-off
+--------
+
+Release 1.1 has a sign-off configuration of its own, which includes the same
+locked limits as 1.0. Its design is the patched copy. Its frozen table starts
+from the final 1.0 database and keeps the ports, pins, pin order, outline and
+placement, so the ``frozen`` check fails if a 1.0 cell moves. Its crossing list
+names the new transfer and core-copy flops, and it no longer allows
+``dsp_data[7]`` and ``apb_prdata[23:16]`` as constant outputs or
+``apb_pwdata[23:16]`` as unread inputs. Its ``rebuilt`` check compares the
+views of ``views_1_1/``, and the check of 1.0 keeps comparing ``views/``.
+
+``make signoff`` builds 1.0, then the ECO, and runs both sign-offs and the
+project's scripts on both databases. Release 1.1 is signed off when one such
+run gives SIGNOFF PASS for both configurations and the scripts pass on both
+databases.

@@ -1,0 +1,534 @@
+# Release 1.1 functional ECO
+
+set stage eco
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/stage_figures.tcl
+source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
+
+set start $::env(ECO_START)
+set patch_file $::env(ECO_PATCH)
+set chain_file $::env(ECO_CHAINS)
+
+open_stage $start
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Start incremental routing before the first edit, so that every net the ECO makes or
+# changes is routed again and no other.
+global_route -start_incremental
+
+# take out the fill
+# The fill goes back in the final stage. Sign-off's frozen check counts no filler.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+progress "$fillers fillers taken out"
+
+# note where every cell of the start stands
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+progress "[dict size $places] cells in $start"
+
+# read the patch
+set cells {}
+set registers {}
+set clocks [dict create]
+set drives {}
+set file [open $patch_file]
+while {[gets $file line] >= 0} {
+    if {[string match #* $line]} {
+        continue
+    }
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        cell {lappend cells [lrange $fields 1 end]}
+        register {lappend registers [lrange $fields 1 end]}
+        clock {dict set clocks [lindex $fields 1] [lrange $fields 2 end]}
+        drive {lappend drives [lrange $fields 1 end]}
+        default {error "$patch_file: unknown line $line"}
+    }
+}
+close $file
+progress "patch: [llength $cells] cells, [llength $registers] registers, [llength $drives] endpoints driven anew"
+
+# Names in the netlists are Verilog's. The database escapes the brackets of a name that is
+# not a bus bit.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    global block
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+# Nets whose pins change lose their wires and route again.
+set touched [dict create]
+set touched_now [dict create]
+proc touch {net} {
+    global touched touched_now
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+        dict set touched_now [$net getName] $net
+    }
+}
+
+proc eco_net {name} {
+    global block
+    set net [$block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [db_name $name]]
+    }
+    return $net
+}
+
+# A new input port load hangs behind a buffer of its own beside the pin, as the flow
+# buffered every used input.
+proc port_input_net {port_name} {
+    global block db new_insts
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL"} {
+        error "no port $port_name"
+    }
+    set net [$port getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set load [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+            return [[$load findITerm Y] getNet]
+        }
+    }
+    if {[llength $loads] > 0} {
+        error "port $port_name has [llength $loads] loads and no input buffer"
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_input_$port_name]
+    set output [odb::dbNet_create $block eco_input_$port_name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    touch $net
+    lappend new_insts $buffer
+    progress "input buffer for $port_name"
+    return $output
+}
+
+proc reference_net {reference} {
+    global block
+    lassign [split $reference :] kind name
+    switch $kind {
+        net {return [eco_net $name]}
+        port {return [port_input_net $name]}
+        pin {
+            set slash [string last / $name]
+            set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
+            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+            if {$net eq "NULL"} {
+                error "$reference has no net"
+            }
+            return $net
+        }
+    }
+    error "unknown reference $reference"
+}
+
+proc connect_pins {inst connections} {
+    foreach connection $connections {
+        set equal [string first = $connection]
+        set pin [$inst findITerm [string range $connection 0 [expr {$equal - 1}]]]
+        set net [reference_net [string range $connection [expr {$equal + 1}] end]]
+        $pin connect $net
+        touch $net
+    }
+}
+
+# add the registers as scan flops
+set new_insts {}
+foreach register $registers {
+    set connections [lassign $register name master]
+    if {![regexp {^(DFFHQNx[0-9])(_ASAP7_75t_[A-Z]+)$} $master -> plain flavour]} {
+        error "register $name is a $master, which has no scan twin here"
+    }
+    set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_pairs $plain]$flavour] [db_name $name]]
+    if {$scan eq "NULL"} {
+        error "register $name exists already"
+    }
+    lappend new_insts $scan
+}
+
+# add the logic
+foreach cell $cells {
+    set connections [lassign $cell name master]
+    if {[$db findMaster $master] eq "NULL"} {
+        error "no master $master for $name"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "cell $name exists already"
+    }
+    lappend new_insts $inst
+}
+
+# connect both
+foreach register $registers {
+    set connections [lassign $register name master]
+    connect_pins [find_inst $name] $connections
+}
+foreach cell $cells {
+    set connections [lassign $cell name master]
+    connect_pins [find_inst $name] $connections
+}
+
+# drive the changed endpoints
+# A changed register takes its new D net. A changed output keeps its port buffers, and the
+# buffer nearest the old logic takes the new net.
+foreach drive $drives {
+    lassign $drive target reference
+    set net [reference_net $reference]
+    lassign [split $target :] kind name
+    if {$kind eq "pin"} {
+        set slash [string last / $name]
+        set pin [[find_inst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    } else {
+        set pin NULL
+        set port_net [[$block findBTerm $name] getNet]
+        while {1} {
+            set driver [$port_net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set pin [[$driver getInst] findITerm A]
+            set port_net [$pin getNet]
+        }
+        if {$pin eq "NULL"} {
+            error "port $name has no buffer to take the new net"
+        }
+    }
+    touch [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    touch $net
+}
+
+# hang each new register on a sibling's clock leaf, scan enable and chain
+# The patch names the registers that share the new one's clock net in the resynthesized
+# netlist, so the sibling's leaf sits below the same clock gate.
+set chains [read_scan_chains $chain_file]
+set chain_of [dict create]
+dict for {chain rows} $chains {
+    foreach row $rows {
+        dict set chain_of [lindex $row 1] $chain
+    }
+}
+
+proc distance {first second} {
+    lassign [location $first] x1 y1
+    lassign [location $second] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# place the new cells where their connections lie, registers by their siblings
+proc connected_places {inst} {
+    set points {}
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst ne $inst && [$other_inst getPlacementStatus] ne "NONE"} {
+                lappend points [location $other_inst]
+            }
+        }
+        foreach port [$net getBTerms] {
+            set box [$port getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $points
+}
+
+set unplaced $new_insts
+while {[llength $unplaced]} {
+    set waiting {}
+    foreach inst $unplaced {
+        set points [connected_places $inst]
+        set name [$inst getName]
+        if {[dict exists $clocks $name]} {
+            foreach sibling [split [lindex [dict get $clocks $name] 2] ,] {
+                lappend points [location [find_inst $sibling]]
+            }
+        }
+        if {[llength $points] == 0} {
+            lappend waiting $inst
+            continue
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    if {[llength $waiting] == [llength $unplaced]} {
+        error "[llength $waiting] new cells connect to nothing placed"
+    }
+    set unplaced $waiting
+}
+
+# legalize the new cells alone
+proc legalize_new_cells {} {
+    global block places
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+legalize_new_cells
+progress "[llength $new_insts] new cells placed"
+
+# stitch the new registers into the chains
+# A new register goes beside the nearest sibling on a chain with room. Where every chain
+# of its siblings is full, it goes beside the nearest flop of its own clock on a chain
+# with room, so that no chain mixes clocks.
+set chain_limit $scan_max_flops
+foreach register $registers {
+    set name [lindex $register 0]
+    set flop [find_inst $name]
+    lassign [dict get $clocks $name] clock gate siblings
+    set choices {}
+    foreach sibling [split $siblings ,] {
+        set chain [dict get $chain_of $sibling]
+        if {[llength [dict get $chains $chain]] < $chain_limit} {
+            lappend choices [list $sibling [distance $flop [find_inst $sibling]]]
+        }
+    }
+    if {[llength $choices] == 0} {
+        dict for {chain rows} $chains {
+            if {[llength $rows] >= $chain_limit || [lindex $rows 0 0] ne $clock} {
+                continue
+            }
+            foreach row $rows {
+                set other [find_inst [lindex $row 1]]
+                if {[$other getPlacementStatus] ne "NONE"} {
+                    lappend choices [list [lindex $row 1] [distance $flop $other]]
+                }
+            }
+        }
+        progress "every chain of the siblings of $name is full"
+    }
+    if {[llength $choices] == 0} {
+        error "no $clock chain has room for $name"
+    }
+    set sibling [lindex [lsort -integer -index 1 $choices] 0 0]
+    set sibling_inst [find_inst $sibling]
+    set chain [dict get $chain_of $sibling]
+    set rows [dict get $chains $chain]
+    set position [lsearch -exact -index 1 $rows $sibling]
+
+    [$flop findITerm CLK] connect [[$sibling_inst findITerm CLK] getNet]
+    [$flop findITerm SE] connect [[$sibling_inst findITerm SE] getNet]
+    touch [[$sibling_inst findITerm CLK] getNet]
+    touch [[$sibling_inst findITerm SE] getNet]
+
+    # The last flop of a chain drives its scan output, so a new flop goes ahead of it.
+    if {$position == [llength $rows] - 1} {
+        set follower $sibling_inst
+        set rows [linsert $rows $position [list $clock $name]]
+    } else {
+        set follower [find_inst [lindex $rows [expr {$position + 1}] 1]]
+        set rows [linsert $rows [expr {$position + 1}] [list $clock $name]]
+    }
+    set scan_net [[$follower findITerm SI] getNet]
+    [$flop findITerm SI] connect $scan_net
+    [$follower findITerm SI] disconnect
+    [$follower findITerm SI] connect [[$flop findITerm QN] getNet]
+    touch $scan_net
+    touch [[$flop findITerm QN] getNet]
+    dict set chains $chain $rows
+    dict set chain_of $name $chain
+    progress "$name on chain $chain beside $sibling"
+}
+
+# write the chain order
+set file [open $out/scan_chains.tsv w]
+puts $file "chain\tposition\tclock\tinstance"
+dict for {chain rows} $chains {
+    set position 0
+    foreach row $rows {
+        puts $file "$chain\t$position\t[lindex $row 0]\t[lindex $row 1]"
+        incr position
+    }
+    progress "chain $chain: [llength $rows] flops"
+    if {[llength $rows] > $chain_limit} {
+        error "chain $chain has [llength $rows] flops, over $chain_limit"
+    }
+}
+close $file
+write_db $out/5_eco_placed.odb
+progress "placed database written"
+
+# Route the nets that this round touched, and only those.
+proc route_touched {} {
+    global touched_now out
+    foreach net [dict values $touched_now] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    progress "[dict size $touched_now] nets to route"
+    set touched_now [dict create]
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1
+    set file [open $out/5_eco_drc.rpt]
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+    close $file
+    progress "$violations routing violations"
+    return $violations
+}
+
+# Extract and time on the routed wires. The parasitics come before the constraints, since
+# the port budgets count from the register nearest the mean arrival.
+proc time_routed {} {
+    global kit out flow_sdc
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $out/5_route.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/5_route.spef
+    }
+    if {![info exists ::clock_tree_built]} {
+        set ::clock_tree_built 1
+        read_constraints $flow_sdc
+    }
+}
+
+# the paths that start or end at a new cell or end on a touched net
+proc eco_path {path_end} {
+    global new_insts touched
+    set endpoint [get_property $path_end endpoint]
+    set startpoint [get_property $path_end startpoint]
+    foreach pin [list $endpoint $startpoint] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        if {[sta::sta_to_db_inst [$pin instance]] in $new_insts} {
+            return 1
+        }
+    }
+    if {![get_property $endpoint is_port]} {
+        set net [[sta::sta_to_db_pin $endpoint] getNet]
+        if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc eco_misses {scene side margin} {
+    set misses {}
+    foreach path_end [find_timing_paths -scenes $scene -path_delay $side -group_path_count 10000 \
+                          -endpoint_path_count 1 -slack_max [expr {$margin - 1e-6}]] {
+        if {[eco_path $path_end]} {
+            lappend misses $path_end
+        }
+    }
+    return $misses
+}
+
+# route the ECO
+define_process_corner -ext_model_index 0 X
+set violations [route_touched]
+time_routed
+
+# repair the ECO's own misses on the extracted wires
+# Hold keeps 5 ps at FF and SS, as the 1.0 repair on the routed wires did. A miss gets a
+# hold buffer before its endpoint, and the round routes the changed nets again.
+set hold_margin_ps 5.0
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_count 0
+for {set round 1} {$round <= 3} {incr round} {
+    set endpoints [dict create]
+    foreach scene {fast slow} {
+        foreach path_end [eco_misses $scene min $hold_margin_ps] {
+            set pin [get_property $path_end endpoint]
+            if {![get_property $pin is_port]} {
+                dict set endpoints [get_full_name $pin] $pin
+            }
+        }
+    }
+    set setup_misses [eco_misses slow max 0.0]
+    foreach path_end $setup_misses {
+        progress "setup miss [format %.1f [get_property $path_end slack]] ps at [get_full_name [get_property $path_end endpoint]]"
+    }
+    if {[dict size $endpoints] == 0} {
+        break
+    }
+    progress "round $round: [dict size $endpoints] endpoints under $hold_margin_ps ps of hold"
+    global_route -start_incremental
+    dict for {name pin} $endpoints {
+        set db_pin [sta::sta_to_db_pin $pin]
+        set net [$db_pin getNet]
+        lassign [location [$db_pin getInst]] x y
+        incr hold_count
+        set buffer_name eco_hold$hold_count
+        insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set buffer [$block findInst $buffer_name]
+        lappend new_insts $buffer
+        foreach buffer_pin [$buffer getITerms] {
+            touch [$buffer_pin getNet]
+        }
+        touch $net
+    }
+    legalize_new_cells
+    set violations [route_touched]
+    time_routed
+}
+
+# check that no start cell moved or changed
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+        continue
+    }
+    lassign [dict get $places $name] place master
+    if {[$inst getLocation] ne $place} {
+        progress "$name moved from $place to [$inst getLocation]"
+        incr moved
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        progress "$name resized from $master to [[$inst getMaster] getName]"
+        incr resized
+    }
+}
+if {$moved} {
+    error "$moved start cells moved"
+}
+write_db $out/5_route.odb.tmp
+progress "database written"
+
+stage_figures 5_eco [dict create drc_violations $violations cells_added [llength $new_insts] cells_resized $resized \
+    hold_buffers $hold_count touched_nets [dict size $touched] slew_misses [sta::max_slew_violation_count] \
+    capacitance_misses [sta::max_capacitance_violation_count]]
