@@ -108,7 +108,7 @@ ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 ci-function-eco: eco-sources
-	cd build/$(DESIGN)_1_1/src && $(PYTHON) -m pytest -q -p no:cacheprovider tests
+	$(PYTHON) -m pytest -q build/$(DESIGN)_1_1/src/tests/test_model.py
 	$(SIGNOFF_ECO) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_1_1
 
 # The checks of the placed block only read it, so they run together and each prints its

@@ -21,7 +21,7 @@ PATCH_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$
                  $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                  $(KIT_LIBRARIES)/fakeram7_256x256.lib $(KIT_LIBRARIES)/fakeram7_256x32.lib
 
-.PHONY: eco-sources eco-synth eco-patch eco eco-final eco-views
+.PHONY: eco-sources eco-vectors eco-synth eco-patch eco eco-final eco-views
 
 eco-sources: $(ECO)/sources.stamp
 eco-synth: $(ECO)/1_synth.v
@@ -47,6 +47,10 @@ $(ECO)/sources.stamp: FORCE
 	    cp $(ECO)/sources.inputs $@; \
 	fi
 
+# bench vectors of the 1.1 cases, written by the patched model
+eco-vectors: eco-sources
+	$(PYTHON) $(ECO_SOURCE)/model/scenes.py --release 1.1 --out tests/cases_1_1
+
 # the patched RTL through the unchanged synthesis script
 $(ECO)/synth.stamp: $(ECO)/sources.stamp FORCE
 	@$(STAMP) $@ $(ECO_RTL) $(SETUP) flow/lib/synth.tcl
@@ -62,16 +66,26 @@ $(ECO)/eco_patch.tsv: $(BUILD)/1_synth.v $(ECO)/1_synth.v scripts/eco_patch.py
 
 # the ECO on the routed 1.0 database, through detailed routing
 ECO_INPUTS := $(BUILD)/6_final.odb $(BUILD)/4_cts_scan_chains.tsv $(ECO)/eco_patch.tsv $(ECO_SDC) \
-              $(OPEN) $(FIGURES) flow/lib/scan.tcl flow/lib/scan_order.tcl flow/$(DESIGN)/eco.tcl
+              $(OPEN) $(FIGURES) flow/lib/scan.tcl flow/lib/scan_order.tcl flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl
 
 $(ECO)/eco.stamp: $(BUILD)/6_final.odb $(ECO)/eco_patch.tsv $(ECO)/sources.stamp FORCE
 	@$(STAMP) $@ $(ECO_INPUTS) --setting threads=$(THREADS)
 
-$(ECO)/5_route.odb: $(ECO)/eco.stamp
+$(ECO)/5_eco_routed.odb: $(ECO)/eco.stamp
 	$(IN_ECO) $(OPENROAD) -log ../5_eco.log flow/$(DESIGN)/eco.tcl
-	mv $@.tmp $@
 
-$(ECO)/scan_chains.tsv: $(ECO)/5_route.odb ;
+$(ECO)/scan_chains.tsv $(ECO)/5_eco_routed.spef $(ECO)/5_eco_cells.txt $(ECO)/5_eco_nets.txt: $(ECO)/5_eco_routed.odb ;
+
+# setup and hold repair of the ECO on its extracted wires
+ECO_REPAIR_INPUTS := $(ECO)/5_eco_routed.odb $(ECO)/5_eco_routed.spef $(ECO)/5_eco_cells.txt $(ECO)/5_eco_nets.txt \
+                     $(ECO_SDC) $(OPEN) $(FIGURES) flow/lib/eco.tcl flow/$(DESIGN)/eco_repair.tcl
+
+$(ECO)/repair.stamp: $(ECO)/5_eco_routed.odb FORCE
+	@$(STAMP) $@ $(ECO_REPAIR_INPUTS) --setting threads=$(THREADS)
+
+$(ECO)/5_route.odb: $(ECO)/repair.stamp
+	$(IN_ECO) $(OPENROAD) -log ../5_eco_repair.log flow/$(DESIGN)/eco_repair.tcl
+	mv $@.tmp $@
 
 # fill, supply checks, netlist, constraints and GDS of 1.1, by the 1.0 final stage
 ECO_FINAL_INPUTS := $(ECO)/5_route.odb $(ECO_SDC) $(OPEN) flow/lib/checks.tcl flow/lib/finish.tcl scripts/stream_gds.py

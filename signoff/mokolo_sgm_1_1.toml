@@ -105,6 +105,22 @@ reason = "the arm runs only when the best sum is lane 7 of the previous chunk, w
 start = "build/mokolo_sgm/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# ECO size, estimated from the netlist patch before the first ECO run: 167 gates, 36
+# registers and 8 input buffers, with up to 29 more for repair, make 240 cells. Their
+# nets, the clock, scan enable and chain nets they join, and the ports and D pins driven
+# anew come to about 350 nets, and the router may take up some neighbours.
+[[goal]]
+figure = "cells_added"
+max = 480
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
 # project checks, each seen to fail once
 [[fault]]
 patch = "tests/faults/model_confidence_neighbours.patch"

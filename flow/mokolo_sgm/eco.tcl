@@ -7,6 +7,7 @@ source flow/lib/reports.tcl
 source flow/lib/stage_figures.tcl
 source flow/lib/scan.tcl
 source flow/lib/scan_order.tcl
+source flow/lib/eco.tcl
 
 set start $::env(ECO_START)
 set patch_file $::env(ECO_PATCH)
@@ -73,17 +74,6 @@ proc find_inst {name} {
         error "no instance $name"
     }
     return $inst
-}
-
-# Nets whose pins change lose their wires and route again.
-set touched [dict create]
-set touched_now [dict create]
-proc touch {net} {
-    global touched touched_now
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-        dict set touched_now [$net getName] $net
-    }
 }
 
 proc eco_net {name} {
@@ -286,22 +276,6 @@ while {[llength $unplaced]} {
     set unplaced $waiting
 }
 
-# legalize the new cells alone
-proc legalize_new_cells {} {
-    global block places
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
 legalize_new_cells
 progress "[llength $new_insts] new cells placed"
 
@@ -386,149 +360,23 @@ close $file
 write_db $out/5_eco_placed.odb
 progress "placed database written"
 
-# Route the nets that this round touched, and only those.
-proc route_touched {} {
-    global touched_now out
-    foreach net [dict values $touched_now] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    progress "[dict size $touched_now] nets to route"
-    set touched_now [dict create]
-    global_connect
-    global_route -end_incremental
-    detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1
-    set file [open $out/5_eco_drc.rpt]
-    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
-    close $file
-    progress "$violations routing violations"
-    return $violations
-}
-
-# Extract and time on the routed wires. The parasitics come before the constraints, since
-# the port budgets count from the register nearest the mean arrival.
-proc time_routed {} {
-    global kit out flow_sdc
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $out/5_route.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out/5_route.spef
-    }
-    if {![info exists ::clock_tree_built]} {
-        set ::clock_tree_built 1
-        read_constraints $flow_sdc
-    }
-}
-
-# the paths that start or end at a new cell or end on a touched net
-proc eco_path {path_end} {
-    global new_insts touched
-    set endpoint [get_property $path_end endpoint]
-    set startpoint [get_property $path_end startpoint]
-    foreach pin [list $endpoint $startpoint] {
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        if {[sta::sta_to_db_inst [$pin instance]] in $new_insts} {
-            return 1
-        }
-    }
-    if {![get_property $endpoint is_port]} {
-        set net [[sta::sta_to_db_pin $endpoint] getNet]
-        if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc eco_misses {scene side margin} {
-    set misses {}
-    foreach path_end [find_timing_paths -scenes $scene -path_delay $side -group_path_count 10000 \
-                          -endpoint_path_count 1 -slack_max [expr {$margin - 1e-6}]] {
-        if {[eco_path $path_end]} {
-            lappend misses $path_end
-        }
-    }
-    return $misses
-}
-
 # route the ECO
-define_process_corner -ext_model_index 0 X
+# The database is written ahead of extraction, which drops the router's patches.
 set violations [route_touched]
-time_routed
+write_db $out/5_eco_routed.odb
+progress "routed database written"
+time_routed $out/5_eco_routed.spef
 
-# repair the ECO's own misses on the extracted wires
-# Hold keeps 5 ps at FF and SS, as the 1.0 repair on the routed wires did. A miss gets a
-# hold buffer before its endpoint, and the round routes the changed nets again.
-set hold_margin_ps 5.0
-set hold_cell BUFx2_ASAP7_75t_R
-set hold_count 0
-for {set round 1} {$round <= 3} {incr round} {
-    set endpoints [dict create]
-    foreach scene {fast slow} {
-        foreach path_end [eco_misses $scene min $hold_margin_ps] {
-            set pin [get_property $path_end endpoint]
-            if {![get_property $pin is_port]} {
-                dict set endpoints [get_full_name $pin] $pin
-            }
-        }
-    }
-    set setup_misses [eco_misses slow max 0.0]
-    foreach path_end $setup_misses {
-        progress "setup miss [format %.1f [get_property $path_end slack]] ps at [get_full_name [get_property $path_end endpoint]]"
-    }
-    if {[dict size $endpoints] == 0} {
-        break
-    }
-    progress "round $round: [dict size $endpoints] endpoints under $hold_margin_ps ps of hold"
-    global_route -start_incremental
-    dict for {name pin} $endpoints {
-        set db_pin [sta::sta_to_db_pin $pin]
-        set net [$db_pin getNet]
-        lassign [location [$db_pin getInst]] x y
-        incr hold_count
-        set buffer_name eco_hold$hold_count
-        insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name $buffer_name -net_name ${buffer_name}_net
-        set buffer [$block findInst $buffer_name]
-        lappend new_insts $buffer
-        foreach buffer_pin [$buffer getITerms] {
-            touch [$buffer_pin getNet]
-        }
-        touch $net
-    }
-    legalize_new_cells
-    set violations [route_touched]
-    time_routed
+# list the new cells and the touched nets for the repair stage
+set file [open $out/5_eco_cells.txt w]
+foreach inst $new_insts {
+    puts $file [$inst getName]
 }
-
-# check that no start cell moved or changed
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name]} {
-        continue
-    }
-    lassign [dict get $places $name] place master
-    if {[$inst getLocation] ne $place} {
-        progress "$name moved from $place to [$inst getLocation]"
-        incr moved
-    }
-    if {[[$inst getMaster] getName] ne $master} {
-        progress "$name resized from $master to [[$inst getMaster] getName]"
-        incr resized
-    }
+close $file
+set file [open $out/5_eco_nets.txt w]
+foreach name [dict keys $touched] {
+    puts $file $name
 }
-if {$moved} {
-    error "$moved start cells moved"
-}
-write_db $out/5_route.odb.tmp
-progress "database written"
-
-stage_figures 5_eco [dict create drc_violations $violations cells_added [llength $new_insts] cells_resized $resized \
-    hold_buffers $hold_count touched_nets [dict size $touched] slew_misses [sta::max_slew_violation_count] \
-    capacitance_misses [sta::max_capacitance_violation_count]]
+close $file
+stage_figures 5_eco_routed [dict create drc_violations $violations cells_added [llength $new_insts] \
+    touched_nets [dict size $touched]]

@@ -1,0 +1,152 @@
+# Release 1.1 repair on the extracted wires
+
+set stage "eco repair"
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/stage_figures.tcl
+source flow/lib/scan.tcl
+source flow/lib/eco.tcl
+
+open_stage $out/5_eco_routed.odb
+set block [ord::get_db_block]
+
+# read the ECO's cells and nets
+proc read_lines {file_name} {
+    set file [open $file_name]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    return $lines
+}
+set new_insts [lmap name [read_lines $out/5_eco_cells.txt] {$block findInst $name}]
+foreach name [read_lines $out/5_eco_nets.txt] {
+    dict set touched $name [$block findNet $name]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+    if {$inst ni $new_insts} {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+}
+progress "[llength $new_insts] new cells, [dict size $touched] touched nets"
+
+# time on the ECO's extraction
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_eco_routed.spef
+}
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set before [dict create setup_ss_ps [format %.1f [corner_slack slow max]] hold_ff_ps [format %.1f [corner_slack fast min]]]
+progress "routed ECO: $before"
+
+# repair the ECO's own misses
+# Setup is repaired by sizing and threshold swaps of the new cells alone, with every start
+# cell and untouched net held. Hold keeps 5 ps at FF and SS, as the 1.0 repair on the
+# routed wires did, and a miss gets a hold buffer before its endpoint. Each round routes
+# the changed nets again.
+set setup_margin_ps 5.0
+set hold_margin_ps 5.0
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_count 0
+set violations 0
+for {set round 1} {$round <= 3} {incr round} {
+    set setup_misses [eco_misses slow max $setup_margin_ps]
+    set endpoints [dict create]
+    foreach scene {fast slow} {
+        foreach path_end [eco_misses $scene min $hold_margin_ps] {
+            set pin [get_property $path_end endpoint]
+            if {![get_property $pin is_port]} {
+                dict set endpoints [get_full_name $pin] $pin
+            }
+        }
+    }
+    progress "round $round: [llength $setup_misses] setup and [dict size $endpoints] hold endpoints under 5 ps"
+    if {[llength $setup_misses] == 0 && [dict size $endpoints] == 0} {
+        break
+    }
+    global_route -start_incremental
+
+    # size the new cells on setup misses
+    set masters [dict create]
+    foreach inst $new_insts {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    if {[llength $setup_misses]} {
+        foreach path_end $setup_misses {
+            progress "setup [format %.1f [get_property $path_end slack]] ps at [get_full_name [get_property $path_end endpoint]]"
+        }
+        set_dont_touch [get_cells *]
+        set_dont_touch [get_nets *]
+        unset_dont_touch [get_cells [lmap inst $new_insts {$inst getName}]]
+        unset_dont_touch [get_nets [dict keys $touched]]
+        repair_timing -setup -setup_margin $setup_margin_ps -skip_buffering -skip_pin_swap -skip_gate_cloning \
+            -skip_size_down
+        unset_dont_touch [get_cells *]
+        unset_dont_touch [get_nets *]
+        foreach inst $new_insts {
+            if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+                progress "[$inst getName] sized from [dict get $masters [$inst getName]] to [[$inst getMaster] getName]"
+                foreach pin [$inst getITerms] {
+                    touch [$pin getNet]
+                }
+            }
+        }
+    }
+
+    # buffer the hold misses
+    dict for {name pin} $endpoints {
+        set db_pin [sta::sta_to_db_pin $pin]
+        set net [$db_pin getNet]
+        lassign [location [$db_pin getInst]] x y
+        incr hold_count
+        set buffer_name eco_hold$hold_count
+        insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set buffer [$block findInst $buffer_name]
+        lappend new_insts $buffer
+        foreach buffer_pin [$buffer getITerms] {
+            touch [$buffer_pin getNet]
+        }
+        progress "hold buffer $buffer_name before $name"
+    }
+
+    legalize_new_cells
+    set violations [route_touched]
+    write_db $out/5_route.odb.tmp
+    time_routed $out/5_route.spef
+}
+if {$round == 1} {
+    write_db $out/5_route.odb.tmp
+    file copy -force $out/5_eco_routed.spef $out/5_route.spef
+}
+if {[llength [eco_misses slow max 0.0]] || [llength [eco_misses fast min 0.0]] || [llength [eco_misses slow min 0.0]]} {
+    error "the ECO still misses timing after [expr {$round - 1}] rounds"
+}
+
+# check that no start cell moved or changed
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+        continue
+    }
+    lassign [dict get $places $name] place master
+    if {[$inst getLocation] ne $place} {
+        progress "$name moved from $place to [$inst getLocation]"
+        incr moved
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        progress "$name sized from $master to [[$inst getMaster] getName]"
+        incr resized
+    }
+}
+if {$moved || $resized} {
+    error "$moved start cells moved and $resized sized"
+}
+
+stage_figures 5_eco [dict create drc_violations $violations cells_added [llength $new_insts] \
+    hold_buffers $hold_count touched_nets [dict size $touched] slew_misses [sta::max_slew_violation_count] \
+    capacitance_misses [sta::max_capacitance_violation_count] \
+    routed_setup_ss_ps [dict get $before setup_ss_ps] routed_hold_ff_ps [dict get $before hold_ff_ps]]
