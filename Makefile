@@ -124,8 +124,16 @@ ci-floorplan: $(BUILD)/3_place.odb
 
 .PHONY: $(CI_MODES) ci-function ci-function-eco ci-layout ci-early ci-floorplan
 
-# whole sign-off from the sources: every stage to GDS, the views, the project's scripts, then the command
-signoff: $(BUILD)/3_place.png $(BUILD)/6_final.odb $(BUILD)/6_final.png views
+# whole sign-off from the sources: 1.0 and its ECO to GDS and views, the project's scripts
+# on both final databases, then both sign-off runs. Each pair runs side by side.
+ECO_BUILD := build/$(DESIGN)_1_1
+
+signoff: $(BUILD)/3_place.png $(BUILD)/6_final.odb $(BUILD)/6_final.png views \
+         $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.png eco-views
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-scripts signoff-scripts-eco
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-record signoff-record-eco
+
+signoff-scripts:
 	$(PYTHON) scripts/check_floorplan.py
 	$(PYTHON) scripts/rf_report.py
 	$(PYTHON) scripts/slvt_share.py
@@ -135,7 +143,25 @@ signoff: $(BUILD)/3_place.png $(BUILD)/6_final.odb $(BUILD)/6_final.png views
 	$(PYTHON) scripts/scan_en_timing.py
 	$(PYTHON) scripts/clock_trees.py
 	$(PYTHON) scripts/model_check.py
+
+signoff-scripts-eco:
+	$(PYTHON) scripts/check_floorplan.py --build $(ECO_BUILD) --scan-only $(ECO_BUILD)/6_final.odb
+	$(PYTHON) scripts/rf_report.py --build $(ECO_BUILD)
+	$(PYTHON) scripts/slvt_share.py --build $(ECO_BUILD)
+	$(PYTHON) scripts/loop_depth.py --build $(ECO_BUILD)
+	$(PYTHON) scripts/xprop_sim.py --build $(ECO_BUILD) --data-outputs
+	$(PYTHON) scripts/scan_shift.py --build $(ECO_BUILD) $(ECO_BUILD)/6_final.odb --chains $(ECO_BUILD)/scan_chains.tsv
+	$(PYTHON) scripts/scan_en_timing.py --build $(ECO_BUILD)
+	$(PYTHON) scripts/clock_trees.py --build $(ECO_BUILD)
+	$(PYTHON) scripts/model_check.py --build $(ECO_BUILD)
+
+signoff-record:
 	$(SIGNOFF) --record --out build/signoff/$(DESIGN)
+
+signoff-record-eco:
+	$(SIGNOFF_ECO) --record --out build/signoff/$(DESIGN)_1_1
+
+.PHONY: signoff-scripts signoff-scripts-eco signoff-record signoff-record-eco
 
 clean:
 	rm -rf $(BUILD)

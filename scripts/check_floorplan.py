@@ -76,7 +76,6 @@ def utilization(block):
 
 
 def check_settings(check, settings):
-    check.say("flow settings")
     outline = (float(settings["core_width"][0]), float(settings["core_height"][0]))
     check.expect(outline == CORE_UM,
                  f"core setting {outline[0]} x {outline[1]} um is the fixed {CORE_UM[0]} x {CORE_UM[1]} um")
@@ -86,6 +85,9 @@ def check_settings(check, settings):
         low, high = checklib.layer_range(settings[name][0])
         check.expect(1 <= low and high <= TOP_SIGNAL_METAL,
                      f"{name} {settings[name][0]} lie within M1 to M{TOP_SIGNAL_METAL}")
+
+
+def check_scan_settings(check, settings):
     check.expect(int(settings["scan_chains"][0]) == CHAINS,
                  f"scan_chains {settings['scan_chains'][0]} is {CHAINS}")
     clocks = settings["scan_chain_clocks"]
@@ -441,6 +443,10 @@ def plain_name(inst):
 def read_chain_file(path):
     rows = collections.defaultdict(list)
     lines = checklib.require_file(path).read_text().splitlines()
+
+    # skip the title line of the hand-off view
+    while lines and lines[0].startswith("#"):
+        lines.pop(0)
     if not lines or lines[0].split("\t") != ["chain", "position", "clock", "instance"]:
         raise ValueError(f"{path}: unexpected header")
     for number, line in enumerate(lines[1:], start=2):
@@ -513,15 +519,28 @@ def main(check):
     parser.add_argument("--floorplan", default=str(checklib.BUILD / "2_floorplan.odb"),
                         help="floorplan database for the starting utilization")
     parser.add_argument("--chains", default=str(checklib.BUILD / "scan_chains.tsv"))
+    parser.add_argument("--scan-only", action="store_true",
+                        help="check only the scan settings and the chains, on a placed or later database")
+    checklib.add_build_option(parser)
     args = parser.parse_args()
 
     settings = checklib.flow_settings(SETTINGS)
-    check_settings(check, settings)
+    check.say("flow settings")
+    if not args.scan_only:
+        check_settings(check, settings)
+    check_scan_settings(check, settings)
 
     check.say(f"reading {args.database}")
     _, block = checklib.open_database(args.database)
     stage = placement_stage(check, block)
     check.say(f"{stage} database, {len(block.getInsts())} instances")
+
+    # An ECO on the routed database keeps the floorplan, so its chains are checked alone.
+    if args.scan_only:
+        if check.expect(stage == "placed", f"{args.database} is placed, so its chains can be traced"):
+            check_chains(check, block, settings, args.chains)
+        return
+
     floorplan_block = block
     if stage == "placed":
         check.say(f"reading {args.floorplan}")

@@ -1,5 +1,6 @@
 # Common check routines
 
+import argparse
 import os
 import pathlib
 import re
@@ -11,8 +12,45 @@ import traceback
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 DESIGN = "mokolo_sgm"
-BUILD = pathlib.Path("build") / DESIGN
-CHECKS = pathlib.Path("build") / "checks"
+
+
+# build, sources and work folders
+# --build is read here, ahead of each script's own parser, because the scripts take their
+# defaults from these folders. A build named after the design with a suffix (the ECO's
+# build/mokolo_sgm_1_1) gets checks with the same suffix (build/checks_1_1).
+def build_folders(argv):
+    parser = argparse.ArgumentParser(add_help=False)
+    parser.add_argument("--build")
+    chosen, _ = parser.parse_known_args(argv)
+    if chosen.build is None:
+        return None, pathlib.Path("build") / DESIGN, pathlib.Path(""), pathlib.Path("build") / "checks"
+    build = pathlib.Path(chosen.build)
+    sources = build / "src" if (ROOT / build / "src").is_dir() else pathlib.Path("")
+    if build.name.startswith(DESIGN):
+        checks = build.parent / ("checks" + build.name[len(DESIGN):])
+    else:
+        checks = build.parent / f"checks_{build.name}"
+    return chosen.build, build, sources, checks
+
+
+BUILD_OPTION, BUILD, SOURCES, CHECKS = build_folders(sys.argv[1:])
+
+
+def add_build_option(parser):
+    parser.add_argument("--build", metavar="DIR",
+                        help=f"build folder to check (default: build/{DESIGN}); the constraints come from "
+                             "DIR/src where it exists, and work files go to a checks folder beside DIR")
+
+
+# the option again, for a session that a script starts
+def build_arguments():
+    return [] if BUILD_OPTION is None else ["--build", BUILD_OPTION]
+
+
+# constraints of one mode, from the build's own sources where it has them
+def mode_sdc(settings, mode):
+    modes = settings["mode_sdcs"]
+    return str(SOURCES / dict(zip(modes[0::2], modes[1::2]))[mode])
 
 
 class Check:
@@ -46,6 +84,10 @@ class Check:
 def run(name, body):
     os.chdir(ROOT)
     check = Check(name)
+    if BUILD_OPTION is not None:
+        constraints = "the checkout's constraints" if SOURCES == pathlib.Path("") \
+            else f"constraints from {SOURCES / 'constraints'}"
+        check.say(f"build {BUILD}, {constraints}, work files in {CHECKS}")
     try:
         body(check)
     except SystemExit:

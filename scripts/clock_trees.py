@@ -334,7 +334,7 @@ def session(check, args):
     corner = args.session
     settings = checklib.flow_settings(["lib_slow", "lib_fast", "macro_libs", "macro_masters", "mode_sdcs"])
     libraries = settings["lib_slow" if corner == "SS" else "lib_fast"] + settings["macro_libs"]
-    sdc = dict(zip(settings["mode_sdcs"][0::2], settings["mode_sdcs"][1::2]))["func"]
+    sdc = checklib.mode_sdc(settings, "func")
     spef = checklib.require_file(args.spef)
     check.name = f"clock_trees {corner}"
     figures = {"corner": corner, "clocks": {}}
@@ -477,7 +477,7 @@ def session(check, args):
 def run_session(check, args, corner, figures_path):
     command = ["openroad", "-python", "-exit", "-no_splash", "-no_init", "-threads", str(args.threads),
                str(pathlib.Path(__file__).resolve()), args.database, "--spef", args.spef,
-               "--session", corner, "--figures", str(figures_path)]
+               "--session", corner, "--figures", str(figures_path), *checklib.build_arguments()]
     check.say(f"starting the {corner} session")
     started = time.monotonic()
     figures_path.unlink(missing_ok=True)
@@ -621,6 +621,7 @@ def main(check):
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--session", choices=CORNERS, help=argparse.SUPPRESS)
     parser.add_argument("--figures", help=argparse.SUPPRESS)
+    checklib.add_build_option(parser)
     args = parser.parse_args()
     args.database = os.path.abspath(args.database)
     args.spef = os.path.abspath(args.spef) if args.spef else str(pathlib.Path(args.database).with_suffix(".spef"))

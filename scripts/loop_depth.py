@@ -81,6 +81,7 @@ class RegisterGraph:
 def main(check):
     parser = argparse.ArgumentParser(description="Register stages of the left path's horizontal loop")
     parser.add_argument("netlist", nargs="?", default=str(checklib.BUILD / "1_synth.v"))
+    checklib.add_build_option(parser)
     args = parser.parse_args()
 
     settings = checklib.flow_settings(["cell_lefs", "macro_lefs"])

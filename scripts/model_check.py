@@ -143,15 +143,15 @@ def write_top(path, ports, block):
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
-def run_session(check, side, mode, corner, environment):
+def run_session(check, side, mode, corner, environment, threads):
     name = f"{mode}_{corner}_{side}"
     out = WORK / f"{name}.tsv"
     out.unlink(missing_ok=True)
     settings = dict(os.environ, DESIGN=checklib.DESIGN, CHECK_SIDE=side, CHECK_MODE=mode,
-                    CHECK_CORNER=corner, CHECK_OUT=str(out),
+                    CHECK_CORNER=corner, CHECK_OUT=str(out), CHECK_THREADS=str(threads),
                     CHECK_GROUPS=" ".join(f"{group} {{{patterns}}}" for group, patterns in GROUPS.items()),
                     **environment)
-    command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "4", "scripts/model_check.tcl"]
+    command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(threads), "scripts/model_check.tcl"]
     log = WORK / f"{name}.log"
     check.say(f"{mode} {corner}: {side} session (log {log})")
     with open(log, "w") as output:
@@ -239,7 +239,7 @@ def compare(check, mode, corner, arguments):
 
     flat = run_session(check, "flat", mode, corner, {
         "CHECK_DATABASE": str(arguments.database), "CHECK_SPEF": str(arguments.spef),
-        "CHECK_SDC": str(flat_sdc), "CHECK_REFERENCES": reference_list})
+        "CHECK_SDC": str(flat_sdc), "CHECK_REFERENCES": reference_list}, arguments.threads)
     if set(flat["reference"]) != set(used):
         raise ValueError(f"{mode} {corner}: the flat session gave no reference arrival of every clock")
 
@@ -248,7 +248,7 @@ def compare(check, mode, corner, arguments):
     model = run_session(check, "model", mode, corner, {
         "CHECK_LEF": str(arguments.lef), "CHECK_LIBERTY": str(liberty), "CHECK_EARLY": str(early),
         "CHECK_TOP": str(WORK / f"{TOP}.v"),
-        "CHECK_TOP_NAME": TOP, "CHECK_SDC": str(top_sdc)})
+        "CHECK_TOP_NAME": TOP, "CHECK_SDC": str(top_sdc)}, arguments.threads)
     clocks = set(re.findall(r"^create_clock .*\[get_ports \{(\w+)\}\]", text, flags=re.M))
     if not clocks:
         raise ValueError(f"{flat_sdc} creates no clock on a port")
@@ -297,6 +297,10 @@ def main():
     parser.add_argument("--database", default=str(checklib.BUILD / "6_final.odb"))
     parser.add_argument("--spef", default=str(checklib.BUILD / "6_final.spef"))
     parser.add_argument("--report", default=str(checklib.CHECKS / "model_check.txt"))
+    parser.add_argument("--jobs", type=int, default=len(MODES) * len(CORNERS),
+                        help="mode and corner pairs timed at once")
+    parser.add_argument("--threads", type=int, default=4, help="threads of each openroad session")
+    checklib.add_build_option(parser)
     arguments = parser.parse_args()
 
     def body(check):
@@ -315,7 +319,7 @@ def main():
 
         # time every mode and corner, flat and through the model
         pairs = [(mode, corner) for mode in MODES for corner in CORNERS]
-        with concurrent.futures.ThreadPoolExecutor(max_workers=len(pairs)) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             jobs = {pair: pool.submit(compare, check, *pair, arguments) for pair in pairs}
             results = {pair: job.result() for pair, job in jobs.items()}
 

@@ -3,7 +3,7 @@
 source flow/$::env(DESIGN)/setup.tcl
 set side $::env(CHECK_SIDE)
 set corner $::env(CHECK_CORNER)
-set_thread_count 4
+set_thread_count $::env(CHECK_THREADS)
 
 proc progress {text} {
     puts "model_check $::env(CHECK_MODE) $::corner $::side: $text"

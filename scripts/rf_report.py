@@ -79,10 +79,11 @@ def main(check):
     parser.add_argument("--spef", help="the layout's parasitics (default: the database's name with .spef)")
     parser.add_argument("--sdc", help="the functional constraints (default: the flow's)")
     parser.add_argument("--report", default=str(checklib.CHECKS / "rf_report.txt"))
+    checklib.add_build_option(parser)
     args = parser.parse_args()
 
     settings = checklib.flow_settings(["lib_slow", "macro_libs", "mode_sdcs"])
-    sdc = args.sdc or dict(zip(settings["mode_sdcs"][0::2], settings["mode_sdcs"][1::2]))["func"]
+    sdc = args.sdc or checklib.mode_sdc(settings, "func")
     spef = args.spef or str(pathlib.Path(args.database).with_suffix(".spef"))
     if not check.expect(pathlib.Path(spef).is_file(), f"parasitics {spef} exist"):
         return

@@ -148,7 +148,7 @@ def session(args):
 def run_session(check, args, corner, result):
     command = ["openroad", "-python", "-exit", "-no_splash", "-no_init", "-threads", str(args.threads),
                str(pathlib.Path(__file__).resolve()), args.database, "--spef", args.spef, "--sdc", args.sdc,
-               "--session", corner, "--result", str(result)]
+               "--session", corner, "--result", str(result), *checklib.build_arguments()]
     check.say(f"{corner}: starting an openroad session")
     result.unlink(missing_ok=True)
     try:
@@ -196,12 +196,12 @@ def arguments():
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", 4)))
     parser.add_argument("--session", choices=sorted(CORNERS), help=argparse.SUPPRESS)
     parser.add_argument("--result", help=argparse.SUPPRESS)
+    checklib.add_build_option(parser)
     args = parser.parse_args()
     if args.spef is None:
         args.spef = str(pathlib.Path(args.database).with_suffix(".spef"))
     if args.sdc is None:
-        modes = checklib.flow_settings(["mode_sdcs"])["mode_sdcs"]
-        args.sdc = dict(zip(modes[0::2], modes[1::2]))["shift"]
+        args.sdc = checklib.mode_sdc(checklib.flow_settings(["mode_sdcs"]), "shift")
     return args
 
 

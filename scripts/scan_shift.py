@@ -137,6 +137,7 @@ def main(check):
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain")
     parser.add_argument("database", nargs="?", default=str(checklib.BUILD / "3_place.odb"))
     parser.add_argument("--chains", default=str(checklib.BUILD / "scan_chains.tsv"))
+    checklib.add_build_option(parser)
     args = parser.parse_args()
 
     for tool in ("openroad", "iverilog", "vvp"):

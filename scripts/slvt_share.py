@@ -59,6 +59,7 @@ def main(check):
                         help="a netlist (.v) or a database (.odb)")
     parser.add_argument("--synthesized", default=str(checklib.BUILD / "1_synth.v"),
                         help="a netlist whose share is printed for information only")
+    checklib.add_build_option(parser)
     args = parser.parse_args()
     macros = set(checklib.flow_settings(["macro_masters"])["macro_masters"])
 

@@ -14,6 +14,9 @@ WIDTH = 3
 HEIGHT = 2
 TIMEOUT_S = 900
 
+# PENALTY with P1 10, P2 120 (the reset values) and CONF_MIN 16
+PENALTY = 0x0010780A
+
 TESTBENCH = r"""
 `timescale 1ps/1ps
 
@@ -69,6 +72,7 @@ module xprop_tb;
     end
   end
 
+@DATA_MONITOR@
   // APB access, zero wait states expected
   task automatic apb_access(input bit write, input [7:0] address, input [31:0] data, output [31:0] read_data);
     integer wait_cycles;
@@ -87,6 +91,7 @@ module xprop_tb;
       @(posedge pclk);
     end
     read_data = apb_prdata;
+@READ_CHECK@
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -127,11 +132,13 @@ module xprop_tb;
     // configure and start a small frame
     apb_access(1'b1, 8'h04, WIDTH, ignored);
     apb_access(1'b1, 8'h08, HEIGHT, ignored);
+@PENALTY_WRITE@
     apb_access(1'b1, 8'h00, 32'h1, ignored);
     wait_status(1, configured);
     apb_access(1'b1, 8'h00, 32'h2, ignored);
     wait_status(2, running);
     $display("XPROP configured=%0d running=%0d", configured, running);
+@REGISTER_READS@
 
     // stream the frame with random costs and random output stalls
     beat = 0;
@@ -150,6 +157,7 @@ module xprop_tb;
     cost_valid = 1'b0;
     dsp_ready = 1'b1;
     repeat (400) @(posedge clk);
+@DATA_SUMMARY@
     $display("XPROP_SUMMARY core_cycles=%0d apb_cycles=%0d unknown=%0d beats=%0d results=%0d configured=%0d running=%0d",
              core_cycles, apb_cycles, unknown, beat, results, configured, running);
     $finish;
@@ -157,8 +165,45 @@ module xprop_tb;
 endmodule
 """
 
+# result words and APB read words, checked with --data-outputs
+DATA_PARTS = {
+    "DATA_MONITOR": r"""  // flag unknown result words while dsp_valid is high
+  integer data_unknown = 0;
+  integer flagged = 0;
+  logic [31:0] penalty;
+  logic [31:0] identity;
 
-def testbench(netlist):
+  always @(negedge clk) begin
+    if (core_out && dsp_valid === 1'b1 && ^dsp_data === 1'bx) begin
+      data_unknown = data_unknown + 1;
+      if (data_unknown <= 20) $display("XPROP unknown result at %0t ps, core cycle %0d: dsp_data=%b",
+                                       $time, core_cycles, dsp_data);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_out && dsp_valid === 1'b1 && dsp_ready === 1'b1 && dsp_data[7] === 1'b1) flagged <= flagged + 1;
+  end
+
+""",
+    "READ_CHECK": r"""    if (!write && ^read_data === 1'bx) begin
+      data_unknown = data_unknown + 1;
+      if (data_unknown <= 20) $display("XPROP unknown read data at %0t ps, address %h: apb_prdata=%b",
+                                       $time, address, read_data);
+    end
+""",
+    "PENALTY_WRITE": r"""    apb_access(1'b1, 8'h0C, 32'h@PENALTY@, ignored);
+""",
+    "REGISTER_READS": r"""    apb_access(1'b0, 8'h0C, 32'h0, penalty);
+    apb_access(1'b0, 8'h14, 32'h0, identity);
+    $display("XPROP read PENALTY=%h ID=%h", penalty, identity);
+""",
+    "DATA_SUMMARY": r"""    $display("XPROP_DATA unknown=%0d flagged=%0d", data_unknown, flagged);
+""",
+}
+
+
+def testbench(netlist, data_outputs):
     declarations, connections, idle = [], [], []
     for name in netlist.port_order:
         direction = netlist.ports[name]
@@ -169,7 +214,11 @@ def testbench(netlist):
         if direction == "input" and name not in ("clk", "pclk", "rst_n", "presetn"):
             value = "1'b1" if name == "dsp_ready" else "'0"
             idle.append(f"    {name} = {value};")
-    text = TESTBENCH.replace("@WIDTH@", str(WIDTH)).replace("@HEIGHT@", str(HEIGHT))
+    text = TESTBENCH
+    for name, part in DATA_PARTS.items():
+        text = text.replace(f"@{name}@\n", part if data_outputs else "")
+    text = text.replace("@PENALTY@", f"{PENALTY:08x}")
+    text = text.replace("@WIDTH@", str(WIDTH)).replace("@HEIGHT@", str(HEIGHT))
     text = text.replace("@DECLARATIONS@", "\n".join(declarations))
     text = text.replace("@CONNECTIONS@", ",\n".join(connections))
     return text.replace("@IDLE@", "\n".join(idle))
@@ -178,6 +227,9 @@ def testbench(netlist):
 def main(check):
     parser = argparse.ArgumentParser(description="Four-state simulation of the netlist through reset")
     parser.add_argument("netlist", nargs="?", default=str(checklib.BUILD / "1_synth.v"))
+    parser.add_argument("--data-outputs", action="store_true",
+                        help="also require known dsp_data while dsp_valid is high and known APB read data")
+    checklib.add_build_option(parser)
     args = parser.parse_args()
 
     checklib.require_tool("iverilog")
@@ -200,7 +252,7 @@ def main(check):
     checklib.write_cell_shells(work / "cells.v", cells)
     checklib.write_fakeram_models(work / "fakeram.v")
     checklib.write_sim_netlist(args.netlist, work / "netlist.v", cells, macros)
-    (work / "xprop_tb.sv").write_text(testbench(netlist))
+    (work / "xprop_tb.sv").write_text(testbench(netlist, args.data_outputs))
     check.say(f"{len(netlist.instances)} instances of {len(cells)} cell types, sources in {work}")
 
     # compile and run
@@ -226,6 +278,16 @@ def main(check):
     check.expect(figures["unknown"] == "0",
                  f"no control output is X or Z after reset ({figures['unknown']} samples were, "
                  f"over {figures['core_cycles']} core and {figures['apb_cycles']} APB cycles)")
+
+    # result and read data
+    if args.data_outputs:
+        data = next((line for line in log if line.startswith("XPROP_DATA")), None)
+        if not check.expect(data is not None, "the simulation counted unknown data"):
+            return
+        counts = dict(field.split("=") for field in data.split()[1:])
+        check.expect(counts["unknown"] == "0",
+                     f"no result word while dsp_valid is high and no APB read word is X or Z "
+                     f"({counts['unknown']} samples were)")
 
 
 if __name__ == "__main__":

@@ -121,76 +121,58 @@ max = 0
 figure = "nets_rerouted"
 max = 400
 
-# project checks, each seen to fail once
+# project checks of 1.1, each seen to fail once
+# The 1.0 faults cover the code of the scripts that run alike on both builds. These
+# take the paths that only the 1.1 build has.
 [[fault]]
-patch = "tests/faults/model_confidence_neighbours.patch"
-command = "python3 -m pytest -q tests/test_model.py"
+name = "model_flag_at_equal"
+build = "tclsh tests/faults/model_flag_at_equal.tcl"
+command = "python3 -m pytest -q build/mokolo_sgm_1_1/src/tests/test_model.py"
 says = "failed"
 
 [[fault]]
-name = "rf_gate_bypass"
-build = "openroad -exit -no_init tests/faults/rf_gate_bypass.tcl"
-command = "python3 scripts/rf_report.py"
-says = "FAIL: gated share"
-needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
+name = "flag_at_port"
+build = "tclsh tests/faults/flag_at_port.tcl"
+fails = "bench:run/test=conf_min_switch"
 
 [[fault]]
-name = "slvt_everywhere"
-build = "tclsh tests/faults/slvt_everywhere.tcl"
-command = "python3 scripts/slvt_share.py"
-says = "FAIL: SLVT share"
-needs = ["build/mokolo_sgm/6_final.v", "build/mokolo_sgm/1_synth.v"]
+name = "floorplan_pclk_flop_on_clk_chain"
+build = "openroad -exit -no_init tests/faults/floorplan_pclk_flop_on_clk_chain.tcl"
+command = "python3 scripts/check_floorplan.py --build build/mokolo_sgm_1_1 --scan-only build/mokolo_sgm_1_1/6_final.odb"
+says = "FAIL: chain 0 is clocked by clk only"
+needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/scan_chains.tsv"]
 
 [[fault]]
-name = "xprop_pready_loop"
-build = "tclsh tests/faults/xprop_pready_loop.tcl"
-command = "python3 scripts/xprop_sim.py"
-says = "FAIL: no control output is X or Z after reset"
+name = "scan_conf_min_enable_open"
+build = "openroad -exit -no_init tests/faults/scan_conf_min_enable_open.tcl"
+command = "python3 scripts/scan_shift.py --build build/mokolo_sgm_1_1 build/mokolo_sgm_1_1/6_final.odb --chains build/mokolo_sgm_1_1/scan_chains.tsv"
+says = "FAIL: scan_out[15] returns"
+needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/scan_chains.tsv"]
 
 [[fault]]
-name = "scan_enable_open"
-build = "openroad -exit -no_init tests/faults/scan_enable_open.tcl"
-command = "python3 scripts/scan_shift.py"
-says = "FAIL: scan_out[3] returns"
-needs = ["build/mokolo_sgm/3_place.odb", "build/mokolo_sgm/scan_chains.tsv"]
-
-[[fault]]
-name = "loop_extra_stages"
-build = "tclsh tests/faults/loop_extra_stages.tcl"
-command = "python3 scripts/loop_depth.py"
-says = "FAIL: horizontal loop has 10 register stages"
-
-[[fault]]
-name = "floorplan_macro_flipped"
-build = "openroad -exit -no_init tests/faults/floorplan_macro_flipped.tcl"
-command = "python3 scripts/check_floorplan.py"
-says = "FAIL: u_sram_top_left_low.u_ram orientation R0 is MY"
-needs = ["build/mokolo_sgm/2_floorplan.odb", "build/mokolo_sgm/3_place.odb", "build/mokolo_sgm/scan_chains.tsv"]
-
-[[fault]]
-name = "scan_en_pin_open"
-build = "openroad -exit -no_init tests/faults/scan_en_pin_open.tcl"
-command = "python3 scripts/scan_en_timing.py"
+name = "scan_conf_min_enable_open_timing"
+build = "openroad -exit -no_init tests/faults/scan_conf_min_enable_open.tcl"
+command = "python3 scripts/scan_en_timing.py --build build/mokolo_sgm_1_1"
 says = "FAIL: SS: every SE pin"
-needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
+needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef", "build/mokolo_sgm_1_1/scan_chains.tsv"]
 
 [[fault]]
-name = "clock_sram_pin_open"
-build = "openroad -exit -no_init tests/faults/clock_sram_pin_open.tcl"
-command = "python3 scripts/clock_trees.py --corners SS"
-says = "FAIL: u_sram_winner.u_ram/clk has no propagated clock arrival"
-needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
+name = "xprop_flag_loop"
+build = "tclsh tests/faults/xprop_flag_loop.tcl"
+command = "python3 scripts/xprop_sim.py --build build/mokolo_sgm_1_1 --data-outputs"
+says = "FAIL: no result word"
+needs = ["build/mokolo_sgm_1_1/1_synth.v"]
 
 [[fault]]
-name = "model_drivers_twice"
-build = "openroad -exit -no_init tests/faults/model_drivers_twice.tcl"
-command = "python3 scripts/model_check.py"
-says = "FAIL: func SS cost/in setup"
-needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
+name = "constraints_clk_period_cut"
+build = "tclsh tests/faults/constraints_clk_period_cut.tcl"
+command = "python3 scripts/rf_report.py --build build/mokolo_sgm_1_1"
+says = "FAIL: worst read-path slack"
+needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef"]
 
 [[fault]]
-name = "model_wrong_corner"
-build = "openroad -exit -no_init tests/faults/model_wrong_corner.tcl"
-command = "python3 scripts/model_check.py"
-says = "FAIL: func FF cost/in setup"
-needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
+name = "constraints_core_copy_misnamed"
+build = "tclsh tests/faults/constraints_core_copy_misnamed.tcl"
+command = "python3 scripts/clock_trees.py --build build/mokolo_sgm_1_1 --corners SS"
+says = "FAIL: reading mokolo_sgm.func.sdc"
+needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef"]

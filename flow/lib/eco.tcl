@@ -68,34 +68,42 @@ proc time_routed {spef} {
     }
 }
 
-# the paths that start or end at a new cell or end on a touched net
-proc eco_path {path_end} {
+# Endpoints that a new cell or a touched net leads to, each with its worst slack under the
+# margin. The report is read as text, since properties of a path end crashed the timer on
+# this layout. An output counts when a touched net lies behind its port buffers.
+proc eco_endpoint {name} {
     global new_insts touched
-    set endpoint [get_property $path_end endpoint]
-    set startpoint [get_property $path_end startpoint]
-    foreach pin [list $endpoint $startpoint] {
-        if {[get_property $pin is_port]} {
-            continue
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+        set net [$port getNet]
+        while {$net ne "NULL"} {
+            if {[dict exists $touched [$net getName]]} {
+                return 1
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                return 0
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
         }
-        if {[sta::sta_to_db_inst [$pin instance]] in $new_insts} {
-            return 1
-        }
+        return 0
     }
-    if {![get_property $endpoint is_port]} {
-        set net [[sta::sta_to_db_pin $endpoint] getNet]
-        if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
-            return 1
-        }
+    set pin [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {[$pin getInst] in $new_insts} {
+        return 1
     }
-    return 0
+    set net [$pin getNet]
+    return [expr {$net ne "NULL" && [dict exists $touched [$net getName]]}]
 }
 
 proc eco_misses {scene side margin} {
+    sta::with_output_to_variable text [list report_checks -scenes $scene -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max [expr {$margin - 1e-6}] -format end]
     set misses {}
-    foreach path_end [find_timing_paths -scenes $scene -path_delay $side -group_path_count 10000 \
-                          -endpoint_path_count 1 -slack_max [expr {$margin - 1e-6}]] {
-        if {[eco_path $path_end]} {
-            lappend misses $path_end
+    foreach {line name slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+        if {[eco_endpoint $name]} {
+            lappend misses [list $name $slack]
         }
     }
     return $misses

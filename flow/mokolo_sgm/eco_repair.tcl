@@ -53,10 +53,10 @@ for {set round 1} {$round <= 3} {incr round} {
     set setup_misses [eco_misses slow max $setup_margin_ps]
     set endpoints [dict create]
     foreach scene {fast slow} {
-        foreach path_end [eco_misses $scene min $hold_margin_ps] {
-            set pin [get_property $path_end endpoint]
-            if {![get_property $pin is_port]} {
-                dict set endpoints [get_full_name $pin] $pin
+        foreach miss [eco_misses $scene min $hold_margin_ps] {
+            lassign $miss name slack
+            if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+                dict set endpoints $name [sta::find_pin $name]
             }
         }
     }
@@ -72,8 +72,8 @@ for {set round 1} {$round <= 3} {incr round} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     if {[llength $setup_misses]} {
-        foreach path_end $setup_misses {
-            progress "setup [format %.1f [get_property $path_end slack]] ps at [get_full_name [get_property $path_end endpoint]]"
+        foreach miss $setup_misses {
+            progress "setup [lindex $miss 1] ps at [lindex $miss 0]"
         }
         set_dont_touch [get_cells *]
         set_dont_touch [get_nets *]
