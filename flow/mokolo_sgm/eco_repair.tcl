@@ -40,22 +40,24 @@ set before [dict create setup_ss_ps [format %.1f [corner_slack slow max]] hold_f
 progress "routed ECO: $before"
 
 # repair the ECO's own misses
-# Setup is repaired by sizing and threshold swaps of the new cells alone, with every start
-# cell and untouched net held. Hold keeps 5 ps at FF and SS, as the 1.0 repair on the
-# routed wires did, and a miss gets a hold buffer before its endpoint. Each round routes
-# the changed nets again.
+# Setup is repaired on the new cells alone, with every start cell and untouched net held.
+# A threshold swap keeps the cell's footprint and pins, so its wires stay as routed. A
+# hold miss under 5 ps at FF or SS, the margin of the 1.0 repair on the routed wires, gets
+# a hold buffer before its endpoint, and its nets are routed again.
 set setup_margin_ps 5.0
 set hold_margin_ps 5.0
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_count 0
+set swapped 0
 set violations 0
+set routed 0
 for {set round 1} {$round <= 3} {incr round} {
     set setup_misses [eco_misses slow max $setup_margin_ps]
     set endpoints [dict create]
     foreach scene {fast slow} {
         foreach miss [eco_misses $scene min $hold_margin_ps] {
             lassign $miss name slack
-            if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+            if {[$block findBTerm $name] eq "NULL"} {
                 dict set endpoints $name [sta::find_pin $name]
             }
         }
@@ -66,10 +68,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     global_route -start_incremental
 
-    # size the new cells on setup misses
+    # swap and size the new cells on setup misses
     set masters [dict create]
     foreach inst $new_insts {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set masters [$inst getName] [$inst getMaster]
     }
     if {[llength $setup_misses]} {
         foreach miss $setup_misses {
@@ -84,8 +86,14 @@ for {set round 1} {$round <= 3} {incr round} {
         unset_dont_touch [get_cells *]
         unset_dont_touch [get_nets *]
         foreach inst $new_insts {
-            if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
-                progress "[$inst getName] sized from [dict get $masters [$inst getName]] to [[$inst getMaster] getName]"
+            set old [dict get $masters [$inst getName]]
+            set master [$inst getMaster]
+            if {$master eq $old} {
+                continue
+            }
+            progress "[$inst getName] from [$old getName] to [$master getName]"
+            incr swapped
+            if {[$master getWidth] != [$old getWidth]} {
                 foreach pin [$inst getITerms] {
                     touch [$pin getNet]
                 }
@@ -111,17 +119,24 @@ for {set round 1} {$round <= 3} {incr round} {
         progress "hold buffer $buffer_name before $name"
     }
 
-    legalize_new_cells
-    set violations [route_touched]
-    write_db $out/5_route.odb.tmp
-    time_routed $out/5_route.spef
+    # route again only what moved or grew
+    if {[dict size $touched_now]} {
+        legalize_new_cells
+        set violations [route_touched]
+        write_db $out/5_route.odb.tmp
+        time_routed $out/5_route.spef
+        incr routed
+    }
 }
-if {$round == 1} {
+if {!$routed} {
     write_db $out/5_route.odb.tmp
     file copy -force $out/5_eco_routed.spef $out/5_route.spef
 }
-if {[llength [eco_misses slow max 0.0]] || [llength [eco_misses fast min 0.0]] || [llength [eco_misses slow min 0.0]]} {
-    error "the ECO still misses timing after [expr {$round - 1}] rounds"
+foreach {scene side} {slow max fast min slow min} {
+    set misses [eco_misses $scene $side 0.0]
+    if {[llength $misses]} {
+        error "the ECO still misses $side timing at $scene after [expr {$round - 1}] rounds: [lindex $misses 0]"
+    }
 }
 
 # check that no start cell moved or changed
@@ -147,6 +162,6 @@ if {$moved || $resized} {
 }
 
 stage_figures 5_eco [dict create drc_violations $violations cells_added [llength $new_insts] \
-    hold_buffers $hold_count touched_nets [dict size $touched] slew_misses [sta::max_slew_violation_count] \
+    threshold_swaps $swapped rerouted_rounds $routed hold_buffers $hold_count touched_nets [dict size $touched] slew_misses [sta::max_slew_violation_count] \
     capacitance_misses [sta::max_capacitance_violation_count] \
     routed_setup_ss_ps [dict get $before setup_ss_ps] routed_hold_ff_ps [dict get $before hold_ff_ps]]
