@@ -104,8 +104,8 @@ proc port_input_net {port_name} {
     if {[llength $loads] > 0} {
         error "port $port_name has [llength $loads] loads and no input buffer"
     }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_input_$port_name]
-    set output [odb::dbNet_create $block eco_input_$port_name]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] [db_name eco_input_$port_name]]
+    set output [odb::dbNet_create $block [db_name eco_input_$port_name]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     touch $net
