@@ -86,7 +86,8 @@ proc eco_net {name} {
 }
 
 # A new input port load hangs behind a buffer of its own beside the pin, as the flow
-# buffered every used input.
+# buffered every used input. The buffer's net must not take the buffer's own name, since
+# the parasitics reader then takes the net's nodes for pins of the buffer.
 proc port_input_net {port_name} {
     global block db new_insts
     set port [$block findBTerm $port_name]
@@ -105,7 +106,7 @@ proc port_input_net {port_name} {
         error "port $port_name has [llength $loads] loads and no input buffer"
     }
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] [db_name eco_input_$port_name]]
-    set output [odb::dbNet_create $block [db_name eco_input_$port_name]]
+    set output [odb::dbNet_create $block [db_name eco_input_${port_name}_net]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     touch $net
