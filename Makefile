@@ -125,13 +125,20 @@ ci-floorplan: $(BUILD)/3_place.odb
 .PHONY: $(CI_MODES) ci-function ci-function-eco ci-layout ci-early ci-floorplan
 
 # whole sign-off from the sources: 1.0 and its ECO to GDS and views, the project's scripts
-# on both final databases, then both sign-off runs. Each pair runs side by side.
+# on each final database, then the sign-off run of each. The two releases run side by
+# side once the 1.0 database that the ECO starts from is built.
 ECO_BUILD := build/$(DESIGN)_1_1
 
-signoff: $(BUILD)/3_place.png $(BUILD)/6_final.odb $(BUILD)/6_final.png views \
-         $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.png eco-views
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-scripts signoff-scripts-eco
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-record signoff-record-eco
+signoff: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-release signoff-release-eco
+
+signoff-release: $(BUILD)/3_place.png $(BUILD)/6_final.odb $(BUILD)/6_final.png views
+	$(MAKE) --no-print-directory signoff-scripts
+	$(MAKE) --no-print-directory signoff-record
+
+signoff-release-eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.png eco-views
+	$(MAKE) --no-print-directory signoff-scripts-eco
+	$(MAKE) --no-print-directory signoff-record-eco
 
 signoff-scripts:
 	$(PYTHON) scripts/check_floorplan.py
@@ -161,7 +168,7 @@ signoff-record:
 signoff-record-eco:
 	$(SIGNOFF_ECO) --record --out build/signoff/$(DESIGN)_1_1
 
-.PHONY: signoff-scripts signoff-scripts-eco signoff-record signoff-record-eco
+.PHONY: signoff-release signoff-release-eco signoff-scripts signoff-scripts-eco signoff-record signoff-record-eco
 
 clean:
 	rm -rf $(BUILD)
