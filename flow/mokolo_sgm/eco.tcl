@@ -280,22 +280,31 @@ while {[llength $unplaced]} {
 legalize_new_cells
 progress "[llength $new_insts] new cells placed"
 
-# stitch the new registers into the chains
-# A new register goes beside the nearest sibling on a chain with room. Where every chain
-# of its siblings is full, it goes beside the nearest flop of its own clock on a chain
-# with room, so that no chain mixes clocks.
+# hang the new registers on the clock and stitch them into the chains
+# A new register takes the clock leaf and scan enable of its nearest sibling, so that it
+# sits behind the same clock gate. In the chain it goes beside the nearest sibling on a
+# chain with room. Where every chain of its siblings is full, it goes beside the nearest
+# flop of its own clock on a chain with room, so that no chain mixes clocks.
 set chain_limit $scan_max_flops
 foreach register $registers {
     set name [lindex $register 0]
     set flop [find_inst $name]
     lassign [dict get $clocks $name] clock gate siblings
+    set nearest {}
     set choices {}
     foreach sibling [split $siblings ,] {
-        set chain [dict get $chain_of $sibling]
-        if {[llength [dict get $chains $chain]] < $chain_limit} {
-            lappend choices [list $sibling [distance $flop [find_inst $sibling]]]
+        set distance [distance $flop [find_inst $sibling]]
+        lappend nearest [list $sibling $distance]
+        if {[llength [dict get $chains [dict get $chain_of $sibling]]] < $chain_limit} {
+            lappend choices [list $sibling $distance]
         }
     }
+    set leaf_inst [find_inst [lindex [lsort -integer -index 1 $nearest] 0 0]]
+    [$flop findITerm CLK] connect [[$leaf_inst findITerm CLK] getNet]
+    [$flop findITerm SE] connect [[$leaf_inst findITerm SE] getNet]
+    touch [[$leaf_inst findITerm CLK] getNet]
+    touch [[$leaf_inst findITerm SE] getNet]
+
     if {[llength $choices] == 0} {
         dict for {chain rows} $chains {
             if {[llength $rows] >= $chain_limit || [lindex $rows 0 0] ne $clock} {
@@ -319,11 +328,6 @@ foreach register $registers {
     set rows [dict get $chains $chain]
     set position [lsearch -exact -index 1 $rows $sibling]
 
-    [$flop findITerm CLK] connect [[$sibling_inst findITerm CLK] getNet]
-    [$flop findITerm SE] connect [[$sibling_inst findITerm SE] getNet]
-    touch [[$sibling_inst findITerm CLK] getNet]
-    touch [[$sibling_inst findITerm SE] getNet]
-
     # The last flop of a chain drives its scan output, so a new flop goes ahead of it.
     if {$position == [llength $rows] - 1} {
         set follower $sibling_inst
@@ -340,7 +344,7 @@ foreach register $registers {
     touch [[$flop findITerm QN] getNet]
     dict set chains $chain $rows
     dict set chain_of $name $chain
-    progress "$name on chain $chain beside $sibling"
+    progress "$name on the clock leaf of [$leaf_inst getName], on chain $chain beside $sibling"
 }
 
 # write the chain order

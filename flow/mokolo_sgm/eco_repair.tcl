@@ -66,7 +66,6 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[llength $setup_misses] == 0 && [dict size $endpoints] == 0} {
         break
     }
-    global_route -start_incremental
 
     # swap and size the new cells on setup misses
     set masters [dict create]
@@ -102,6 +101,14 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 
     # buffer the hold misses
+    # Incremental routing takes the wires off every net of a cell that changes, swapped
+    # ones too, so it starts only once the swaps are done and only when buffers need routes.
+    if {[dict size $touched_now] && [dict size $endpoints] == 0} {
+        error "setup repair changed the footprint of new cells, which this stage can't route"
+    }
+    if {[dict size $endpoints]} {
+        global_route -start_incremental
+    }
     dict for {name pin} $endpoints {
         set db_pin [sta::sta_to_db_pin $pin]
         set net [$db_pin getNet]
