@@ -47,7 +47,26 @@ progress "routed ECO: $before"
 set setup_margin_ps 5.0
 set hold_margin_ps 5.0
 set hold_cell BUFx2_ASAP7_75t_R
+set hold_chain_limit 12
 set hold_count 0
+
+# worst hold slack at one endpoint over both corners
+# The new buffers' nets have no parasitics until they are routed, which makes each buffer
+# look faster than it will be, so the chain comes out long enough.
+proc worst_hold {name} {
+    set worst 1e30
+    foreach scene {fast slow} {
+        sta::with_output_to_variable text [list report_checks -scenes $scene -path_delay min \
+            -to [sta::find_pin $name] -format end]
+        foreach {line slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    if {$worst == 1e30} {
+        error "no hold path ends at $name"
+    }
+    return $worst
+}
 set swapped 0
 set violations 0
 set routed 0
@@ -110,20 +129,24 @@ for {set round 1} {$round <= 3} {incr round} {
         global_route -start_incremental
     }
     dict for {name pin} $endpoints {
-        set db_pin [sta::sta_to_db_pin $pin]
-        set net [$db_pin getNet]
-        lassign [location [$db_pin getInst]] x y
-        incr hold_count
-        set buffer_name eco_hold$hold_count
-        insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name $buffer_name -net_name ${buffer_name}_net
-        set buffer [$block findInst $buffer_name]
-        lappend new_insts $buffer
-        foreach buffer_pin [$buffer getITerms] {
-            touch [$buffer_pin getNet]
+        for {set count 0} {[worst_hold $name] < $hold_margin_ps} {incr count} {
+            if {$count == $hold_chain_limit} {
+                error "$name still misses hold after $count buffers"
+            }
+            set db_pin [sta::sta_to_db_pin $pin]
+            lassign [location [$db_pin getInst]] x y
+            incr hold_count
+            set buffer_name eco_hold$hold_count
+            insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $buffer_name -net_name ${buffer_name}_net
+            set buffer [$block findInst $buffer_name]
+            lappend new_insts $buffer
+            foreach buffer_pin [$buffer getITerms] {
+                touch [$buffer_pin getNet]
+            }
         }
-        progress "hold buffer $buffer_name before $name"
+        progress "$count hold buffers before $name, hold [format %.1f [worst_hold $name]] ps on bare new wires"
     }
 
     # route again only what moved or grew
