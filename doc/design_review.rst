@@ -264,7 +264,10 @@ the 1.1 configuration.
      - serious
      - Every new ``pclk`` flop goes on chain 15. The new ``clk`` flops are
        spread over the chains with room, each next to a flop on the same
-       clock net, and the chain view is written again.
+       clock net where such a chain has room, else next to the nearest
+       ``clk`` flop on a chain with room, and the chain view is written again.
+       In the ECO run ``eco_1_1`` seven of the eight core-copy flops filled
+       chains 5 and 6 to 640, and ``cfg_conf_min[7]`` went on chain 11.
      - ``check_floorplan.py`` (chain lengths and clocks) and
        ``scan_shift.py`` (every chain) on the 1.1 database, both run by
        ``make signoff``
@@ -280,9 +283,13 @@ the 1.1 configuration.
        ungated leaf of its own clock where its group is ungated. The core
        copy of CONF_MIN has no reset, like the rest of the copy.
      - ``equiv`` of the 1.1 sign-off (final netlist against the
-       resynthesized patched RTL). The 1.1 bench runs, with a flagged pixel
-       in queue slot 1 while ``dsp_ready`` is low and a PENALTY write during
-       a pending commit.
+       resynthesized patched RTL). The 1.1 bench runs (``backpressure``,
+       ``conf_min_switch``), with a flagged pixel in queue slot 1 while
+       ``dsp_ready`` is low and a PENALTY write during a pending commit. In
+       ``release_1_1`` the first ECO hung ``cfg_conf_min[7]`` on the leaf of
+       its chain neighbour, behind another gate, and ``equiv``, ``crossings``
+       and the gate-level runs ``apb_reset`` and ``conf_min_switch`` failed
+       on it.
    * - E3
      - Write PENALTY = 0x00FF_780A and read it back. ``apb_prdata[23:16]``
        has no flops of its own in 1.0 (its bits are tied low or share the
@@ -291,7 +298,7 @@ the 1.1 configuration.
      - Up to eight more read-data flops on ``pclk`` for
        ``apb_prdata[23:16]``, so 1.1 adds up to 36 scan flops. ID bits 1 and
        0 change with the new ID value.
-     - The 1.1 bench runs, with a read-back of every CONF_MIN value written.
+     - The 1.1 bench run ``conf_min``, with a read-back of every CONF_MIN value written.
        ``equiv`` of the 1.1 sign-off.
    * - E4
      - A 1.1 configuration that keeps the lists of 1.0 names each transfer

@@ -82,8 +82,12 @@ Figures of release 1.1
 ----------------------
 
 The ECO run ``eco_1_1`` builds the 1.1 database, and the sign-off run
-``release_1_1`` judges it. The last column names the section that gives the
-figure of 1.0.
+``release_1_1`` judges it. Release 1.1 is not signed off yet. Its first
+sign-off failed on one core-copy flop hung on another gate's clock leaf and
+on six open nets of the flag path, and the repaired ECO has not reached a
+layout (``runs/release_1_1.rst``). The figures below come from that first
+1.1 build and are preliminary. The last column names the section that gives
+the figure of 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -94,59 +98,59 @@ figure of 1.0.
      - Run
      - 1.0 figure in
    * - Standard cells in the final netlist
-     - ``[eco_1_1]``
+     - 45,806
      - ``eco_1_1``
      - the introduction
    * - Cells added by the ECO, 1.0 cells moved
-     - ``[eco_1_1]``, ``[eco_1_1]``
+     - 211, 0
      - ``eco_1_1``
      -
    * - Flops on ``clk``, on ``pclk``
-     - ``[eco_1_1]``, ``[eco_1_1]``
+     - 9,542, 136
      - ``eco_1_1``
      - Clock latency
    * - Flops on the ``clk`` chains, on chain 15
-     - ``[eco_1_1]`` to ``[eco_1_1]``, ``[eco_1_1]``
+     - 635 to 640, 136
      - ``eco_1_1``
      - Scan
    * - ``clk`` latency at SS, mean over the flops, and skew
-     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - 372.8 ps, 87.1 ps
      - ``release_1_1``
      - Clock latency
    * - ``clk`` latency at FF, mean over the flops, and skew
-     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - 219.5 ps, 55.8 ps
      - ``release_1_1``
      - Clock latency
    * - ``pclk`` latency at SS, mean over the flops, and skew
-     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - 139.1 ps, 20.8 ps
      - ``release_1_1``
      - Clock latency
    * - ``pclk`` latency at FF, mean over the flops, and skew
-     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - 78.4 ps, 12.5 ps
      - ``release_1_1``
      - Clock latency
    * - Largest difference of the timing models from flat timing, SS and FF
-     - ``[release_1_1]`` ps, ``[release_1_1]`` ps
+     - 2.63 ps, 1.50 ps
      - ``release_1_1``
      - Timing models
    * - ``scan_en`` window on ``clk``, earliest (FF) and latest (SS)
-     - ``[release_1_1]`` ps before, ``[release_1_1]`` ns after
+     - 79.9 ps before, 6.69 ns after
      - ``release_1_1``
      - Scan enable
    * - ``scan_en`` window on ``pclk``, earliest (FF) and latest (SS)
-     - ``[release_1_1]`` ps before, ``[release_1_1]`` ns after
+     - 5.6 ps before, 9.51 ns after
      - ``release_1_1``
      - Scan enable
    * - Power at the workload, TT, and of it the SRAMs
-     - ``[release_1_1]`` mW, ``[release_1_1]`` mW
+     - 99.2 mW, 77.8 mW
      - ``release_1_1``
      - Power
    * - Static IR drop on ``VDD`` and ``VSS``
-     - ``[release_1_1]`` %, ``[release_1_1]`` %
+     - 1.70%, 1.61%
      - ``release_1_1``
      - Power
    * - Worst hold slack at FF inside the block
-     - ``[release_1_1]`` ps
+     - 3.1 ps
      - ``release_1_1``
      - Known weaknesses
 

@@ -682,10 +682,11 @@ no chain ends on a first stage.
 
 Release 1.1 adds its flops to the chains of 1.0 without stitching them again.
 Every new ``pclk`` flop goes on chain 15. The new ``clk`` flops are spread over
-the ``clk`` chains that have room, each next to a flop on the same clock net,
-because the ``clk`` chains of 1.0 are within five flops of the limit. No chain
-may then exceed 640 flops or hold flops of both clocks, and the chain view of
-1.1 gives the new order.
+the ``clk`` chains that have room, because the ``clk`` chains of 1.0 are within
+five flops of the limit. Each goes next to the nearest flop on its own clock
+net, or, where every chain of those flops is full, next to the nearest ``clk``
+flop on a chain with room. No chain may then exceed 640 flops or hold flops of
+both clocks, and the chain view of 1.1 gives the new order.
 
 
 Floorplan

@@ -5,77 +5,134 @@ SoC. It takes a streamed matching-cost volume of 64 disparities per pixel,
 aggregates it along four raster-order paths (left, top-left, top, top-right)
 with a per-path expected gradient, and returns one disparity and one
 confidence per pixel at one pixel every 8 cycles. Two 128-column image
-stripes are interleaved pixel by pixel. The block `mokolo_sgm` is closed as
-one flat ASAP7 block with six 256x256 and one 256x32 SRAM at 941 ps
-(1.06 GHz) at the SS corner.
+stripes are interleaved pixel by pixel. Release 1.1 adds a low-confidence
+flag in `dsp_data[7]`, set when a pixel's confidence is below CONF_MIN
+(PENALTY bits 23:16). The block `mokolo_sgm` is closed as one flat ASAP7
+block with six 256x256 and one 256x32 SRAM at 941 ps (1.06 GHz) at the SS
+corner.
 
-![Routed mokolo_sgm, release 1.0](runs/release_1_0.png)
+![Routed mokolo_sgm, first release 1.1 build, not signed off](runs/release_1_1.png)
 
-**Status: release 1.0, signed off.** A clean rebuild of commit `596626f`
-(empty build folder, empty HOME) ran `make signoff` and then
-`signoff run signoff/mokolo_sgm.toml --release`. Both gave SIGNOFF PASS (30
-and 31 checks passed, none failed or pending), and the project's nine scripts
-passed ahead of them. The run is `release_1_0` (`runs/release_1_0.rst`), and
-every figure below comes from it, that is from the sources of commit
-`596626f`, unless another run is named. The release is tagged `v1.0`. The RTL is frozen at commit
-`183803c`, and the outline was fixed then.
+**Status: release 1.1 is not signed off. Release 1.0 stays signed off.**
+Each release is named by the commit that its record was built from. The
+repository carries no tags.
+
+| Release | Sources | Record | Verdict |
+|---|---|---|---|
+| 1.1 | commit 06349ef, then 68d9dfc and a7f77ea for the ECO (clean clone, empty build folder, empty HOME) | `runs/release_1_1.rst`, ECO in `runs/eco_1_1.rst` | SIGNOFF FAIL at 06349ef (23 passed; failed: gatesim, equiv, rtl, crossings, routing, lvs, parasitics); no 1.1 layout at a7f77ea |
+| 1.0 | commit 596626f, rebuilt in the same clone with equal netlists and views | `runs/release_1_0.rst` | SIGNOFF PASS, with and without `--release`; 29 passed again in the 1.1 run |
+
+In the 1.1 run, `make signoff` at commit 06349ef built 1.0 from the empty
+folder and then the ECO, ran the project's nine scripts on both final
+databases (all passed) and both sign-off runs with `--record`. 1.0 passed.
+1.1 failed on two faults of the ECO: the eighth core-copy flop
+(`cfg_conf_min[7]`), whose sibling chains were full, took the clock leaf of
+its chain neighbour behind another gate, and two threshold-swapped cells lost
+the wires of their six nets. Commit 68d9dfc fixes both in the ECO; the flop
+then misses hold by 45.9 ps at its scan input, and the repair stage of
+a7f77ea crashed in OpenROAD before it could buffer it. The open items stand
+in `signoff/pending`. The 1.1 figures below come from the failed sign-off at
+06349ef, whose layout had those faults, and are marked where they depend on
+them; every 1.0 figure comes from `release_1_0`, which the rebuild repeated.
 
 ## Targets and results
 
-| Target | Limit | Measured in `release_1_0` |
-|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty, extracted | 941 ps, slack >= 0 | +21.1 ps (func); +775.4 ps (shift, 10 ns); TNS 0 |
-| Hold at SS, TT and FF, extracted | slack >= 0 | +15.8, +11.2 and +3.3 ps in both modes; TNS 0 |
-| Port skew at SS | 5% of the period (47.05 ps) | 33.8 ps over 309 `clk` port registers |
-| Clock slew at TT | 60 ps | 27.6 ps |
-| Clock latency at SS (mean, flops) | none; given to the SoC | `clk` 371.3 ps, skew 87.3 ps; `pclk` 135.7 ps, skew 16.5 ps (`clock_trees.py`) |
-| Throughput | 8 cycles per pixel | 8.00 (`bench_cycles_per_pixel`) |
-| Bit-exact against the model | every result | 10 of 10 bench runs pass on the RTL and on the synthesized and final netlists |
-| RTL against the netlists | every register | 9,690 of 9,690 registers proved (rtl), 9,642 of 9,642 (equiv) |
-| Mutants caught | 85% of all, 70% of control (26 of 30, 14 of 20) | 28 of 30, 18 of 20 |
-| Coverage | 90% lines and branches | 815 of 815 lines, 318 of 318 branches, one exclusion |
-| Cells | about 50,000 | 36,567 at synthesis; 45,595 routed |
-| Starting utilization | 53% | 53.3% at the floorplan, 55.6% routed |
-| Outline, aspect ratio | die area at most 45,420 um2; 1:1 to 1.6:1 | die 237.60 x 191.16 um (45,419.6 um2), core 235.44 x 189.0 um, die aspect 1.24 |
-| SLVT share, final netlist | at most 35% of cells | 4.5% (2,067 of 45,595; `slvt_share.py`), 6.3% at synthesis |
-| Static IR drop per rail, fed under the bump pads | at most 3% | 1.70% VDD, 1.61% VSS at 99.2 mW |
-| Power at the workload, TT | estimate | 99.2 mW, of it 77.8 mW counted for the SRAMs |
-| DRC, LVS | clean | DRC 0 markers; LVS 0 opens, 0 shorts; routing 0 violations |
-| Register file behind clock gates | at least 90% | 97.9% (4,184 flops, 1,525.1 um2, 28 gates; `rf_report.py`) |
-| Register-file read path at SS, final database | slack >= 0 | +179.2 ps (`rf_report.py`) |
-| Horizontal loop | at most 9 cycles | 7 register stages; RTL assertion holds in every bench run (`loop_depth.py`) |
-| `scan_en` at the shift period | slack >= 0 | hold +8.4 ps (`pclk`, FF), +69.2 ps (`clk`, FF); setup at least +2.73 ns (`scan_en_timing.py`) |
-| Timing models against flat timing | within the derived bound (2.3 to 3.2 ps) | at most 2.55 ps at SS, 1.46 ps at FF (`model_check.py`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with and without `--release` |
+| Target | Limit | Release 1.1, first sign-off (`release_1_1`, FAIL) | Release 1.0 (`release_1_0`) |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 28 ps uncertainty, extracted | 941 ps, slack >= 0 | +20.7 ps (func); +711.2 ps (shift, 10 ns); TNS 0 | +21.1 ps (func); +775.4 ps (shift, 10 ns); TNS 0 |
+| Hold at SS, TT and FF, extracted | slack >= 0 | +15.9 ps, +10.9 ps and +3.1 ps in both modes; TNS 0 | +15.8, +11.2 and +3.3 ps in both modes; TNS 0 |
+| Port skew at SS | 5% of the period (47.05 ps) | 33.0 ps over 312 `clk` port registers | 33.8 ps over 309 `clk` port registers |
+| Clock slew at TT | 60 ps | 52.8 ps, at the leaf that took the eight core-copy flops | 27.6 ps |
+| Clock latency at SS (mean, flops) | none; given to the SoC | `clk` 372.8 ps, skew 87.1 ps; `pclk` 139.1 ps, skew 20.8 ps (`clock_trees.py`) | `clk` 371.3 ps, skew 87.3 ps; `pclk` 135.7 ps, skew 16.5 ps |
+| Throughput | 8 cycles per pixel | 8.00 (`bench_cycles_per_pixel`) | 8.00 (`bench_cycles_per_pixel`) |
+| Bit-exact against the model | every result | 12 of 12 runs pass on the RTL and the synthesized netlist; `apb_reset` and `conf_min_switch` fail on the final netlist (`cfg_conf_min[7]`) | 10 of 10 bench runs pass on the RTL and on the synthesized and final netlists |
+| RTL against the netlists | every register | 1 of 9678 registers' next states differ from the synthesised netlist: u_regs.cfg_conf_min[7]_reg; 1 of 9718 registers' next states differ from the RTL: u_regs.cfg_conf_min[7] | 9,690 of 9,690 registers proved (rtl), 9,642 of 9,642 (equiv) |
+| Mutants caught | 85% of all, 70% of control (26 of 30, 14 of 20) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Coverage | 90% lines and branches | 100% of lines, 100% of branches, one exclusion | 815 of 815 lines, 318 of 318 branches, one exclusion |
+| Cells | about 50,000 | 36,374 at synthesis; 45,806 routed | 36,567 at synthesis; 45,595 routed |
+| ECO size | added within 480 (twice the estimate), moved 0, rerouted within 400 | 211 added, 0 moved, 0 removed, 0 resized, 394 nets rerouted (`frozen`) | |
+| Kept from 1.0 | ports, pins, pin order, outline, placement | unchanged (`frozen`: ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes, placement 0 changes) | |
+| Outline, aspect ratio | die area at most 45,420 um2; 1:1 to 1.6:1 | unchanged | die 237.60 x 191.16 um (45,419.6 um2), core 235.44 x 189.0 um, die aspect 1.24 |
+| Scan chains | at most 640 flops, one clock each | 635 to 640 on `clk`, 136 on `pclk` (`check_floorplan.py --scan-only`); shift through every chain passes (`scan_shift.py`) | 635 to 638 on `clk`, 112 on `pclk` |
+| SLVT share, final netlist | at most 35% of cells | 4.6% (2,096 of 45,806; `slvt_share.py`), 6.1% at synthesis | 4.5% (2,067 of 45,595), 6.3% at synthesis |
+| Static IR drop per rail, fed under the bump pads | at most 3% | 1.70% worst rail at 99.2 mW | 1.70% VDD, 1.61% VSS at 99.2 mW |
+| Power at the workload, TT | estimate | 99.2 mW, of it 77.8 mW counted for the SRAMs | 99.2 mW, of it 77.8 mW counted for the SRAMs (21.8 mW from their Liberty views, 56.0 mW the specification's assumption) |
+| DRC, LVS | clean | DRC 0 markers; LVS and routing: 6 nets open (the swapped cells' nets) | DRC 0 markers; LVS 0 opens, 0 shorts; routing 0 violations |
+| Register file behind clock gates | at least 90% | 97.9% (4,184 flops, 1,525.1 um2, 28 gates; `rf_report.py`) | 97.9%, the same flops |
+| Register-file read path at SS, final database | slack >= 0 | +179.3 ps (`rf_report.py`) | +179.2 ps |
+| Horizontal loop | at most 9 cycles | 7 register stages (`loop_depth.py`) | 7 register stages; RTL assertion holds in every bench run |
+| `scan_en` at the shift period | slack >= 0 | hold +5.6 ps (`pclk`, FF), +79.9 ps (`clk`, FF); setup at least +2.69 ns (`scan_en_timing.py`) | hold +8.4 ps (`pclk`, FF), +69.2 ps (`clk`, FF); setup at least +2.73 ns |
+| Timing models against flat timing | within the derived bound (2.3 to 3.2 ps) | at most 2.63 ps at SS, 1.50 ps at FF (`model_check.py`) | at most 2.55 ps at SS, 1.46 ps at FF |
+| X after reset | no control output unknown | none, and no result word or APB read word unknown (`xprop_sim.py --data-outputs`) | none |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (7 checks); no `--release` run | SIGNOFF PASS, with and without `--release` |
 
-The run records are in `runs/`, `runs/runs.csv` is the table of runs, and
-`runs/signoff.csv` holds the figures of the recorded sign-off run.
+The power figures count the SRAMs as sign-off's `power` check does: their
+Liberty views give their internal, switching and leakage power, and the check
+adds the specification's assumption of 9 mW per 256x256 and 2 mW for the
+256x32 macro on top. The total already holds that assumption once
+(*Mokolo-SGM integration notes*, section Power).
+
+## Release 1.1
+
+Release 1.1 is a functional ECO on the routed 1.0 database, so the outline,
+pins, placement and wiring of 1.0 are kept wherever the flag does not reach.
+The 1.0 RTL, bench, vectors, constraints and flow scripts are unchanged and
+still build the 1.0 database. Each 1.1 change to them is a patch in `eco/`,
+which make applies to a copy in `build/mokolo_sgm_1_1/src`. The ECO then runs
+in these stages:
+
+| Stage | Make target | Does |
+|---|---|---|
+| Patched copy | `eco-sources` | copies the 1.0 sources and applies every patch of `eco/` |
+| Synthesis | `eco-synth` | the patched RTL through the unchanged synthesis script |
+| Netlist patch | `eco-patch` | `scripts/eco_patch.py` compares every register input and output of the two synthesized netlists and lists the cells, registers and connections that change |
+| ECO | `eco` | `flow/mokolo_sgm/eco.tcl` adds them to the routed 1.0 database in free sites beside their connections, with every 1.0 cell held, hangs each new flop on a sibling's clock leaf and scan chain, and routes the touched nets incrementally |
+| Repair | `eco` | `flow/mokolo_sgm/eco_repair.tcl` repairs the ECO's own setup and hold misses on the extracted wires |
+| Final | `eco-final` | fill, supply checks, netlist, SPEF and GDS, by the 1.0 final script |
+| Views | `eco-views` | the hand-off views of 1.1, committed in `views_1_1/` |
+
+The run record `runs/eco_1_1.rst` gives the cells and nets that the ECO
+touched, the chain lengths and the timing before and after.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the bit-exact model and its
-vectors, the RTL (frozen), the self-checking bench, the flow from synthesis
-to GDS, the hand-off views and the integration notes, and every sign-off check
-with the project's scripts. `signoff/pending` has no row. `.ci/run` passed in
-a fresh clone of commit `596626f` with an empty HOME in 17.4 minutes on 6
-threads, package installation included, beside the release flow.
+Closed: the specification, interface and review table of both releases;
+the model, bench and vectors of 1.1 as patches and new cases, passing with
+full coverage; the netlist patch and the ECO through placement, scan
+stitching and routing; the project's
+scripts on both final databases; the sign-off of 1.0 in the same run. `.ci/run` runs the function
+checks of both releases beside the 1.0 flow through placement.
 
 Open, each named in the run records:
-- Hold at FF passes by 3.3 ps, and every path through an SRAM rests on the
-  kit's typical SRAM views, derated by 10%. Every figure through an SRAM is
-  an estimate.
+- Hold at FF passes by 3.3 ps in both releases, and every path through an
+  SRAM rests on the kit's typical SRAM views, derated by 10%. Every figure
+  through an SRAM is an estimate.
 - The kit ships no SRAM layout, so the GDS holds the SRAMs as empty cells.
-- The timing models' check arcs are scalar: they hold for input transitions
-  near those of the block's own port drivers.
-- `model_check.py` derives its bounds partly from a measured term of 1.0 ps,
-  not from first principles.
-- `clock_trees.py` reports the trees in functional mode only.
-- The left path has no placement region (review row DR10). The placer puts it
-  beside the sum block that it feeds, and its paths meet timing.
-- Four mutant survivors (7 and 10 of all, 96 and 98 of control) change
-  nothing at the ports (`tb/README.rst`, section Mutants).
-- Sign-off's DRC ran its deck on 96 of the die's 480 windows, as the command
-  draws them.
+- The timing models' check arcs are scalar, and `model_check.py` derives its
+  bounds partly from a measured term of 1.0 ps.
+- `clock_trees.py` reports the trees in functional mode only, and sign-off's
+  DRC ran its deck on 96 of the die's 480 windows, as the command draws them.
+- The left path has no placement region (review row DR10).
+- Four mutant survivors in each release (7, 10, 96 and 98) change nothing at
+  the ports (`tb/README.rst`). The default draw put no mutant in the 1.1
+  logic; 93 mutants of it, made in a scratch copy outside the repository,
+  were all caught, three of them by one bench run each (`tb/README.rst`,
+  Release 1.1).
+- The ECO copies the resynthesized logic of each changed register and output,
+  167 gates where the plan expected about 120, and leaves eight 1.0 cells
+  driving nothing: five tie cells of bits that were constant in 1.0 and three
+  gates of the old read-data multiplexer.
+- Release 1.1 is not signed off (`signoff/pending`). Its repair stage has no
+  working path yet: a threshold swap crashes the router's callbacks unless
+  incremental routing has started, incremental routing takes the swapped
+  cells' wires off, and a second detailed route in a new session broke
+  untouched 1.0 nets. `cfg_conf_min[7]`, on chain 11 beside a `clk` flop of
+  another gate's tree because the chains of its siblings were full, needs
+  about 51 ps of hold buffering at its scan input (`runs/release_1_1.rst`).
+- The 1.1 timing models in `views_1_1/` and the 1.1 figures come from the
+  failed first build and are not signed off.
+- The 1.1 vectors are in `tests/cases_1_1`, because the frozen 1.0 model test
+  holds `tests/cases` to exactly the 1.0 cases.
 
 ## Tools
 
@@ -83,28 +140,32 @@ The project needs these installed tools, used in place:
 
 - `signoff`, the sign-off command; only its `SIGNOFF PASS` counts as signed off.
 - Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-  KLayout with its Python module, GNU make, Python 3 with pytest and NumPy,
-  and `xvfb-run` (Debian's `xvfb`) for the layout pictures.
+  KLayout with its Python module, GNU make, patch and rsync, Python 3 with
+  pytest and NumPy, and `xvfb-run` (Debian's `xvfb`) for the layout pictures.
 - The ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff --only lock,design,bench,mutants,coverage`, beside the flow through placement with its checks, `signoff --early` and the floorplan check |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage each, restarting from the saved database of the stage before |
-| `make views` | GDS, LEF, late and early Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and the scan chain order |
-| `make signoff` | every stage to GDS and the views, the project's scripts, then the whole `signoff` run, recorded in `runs/signoff.csv` |
-| `python3 model/scenes.py` | regenerate the bench vectors in `tests/cases` |
+| `make ci` | the test command: model tests and `signoff --only lock,design,bench,mutants,coverage` of 1.0 and of the patched 1.1 copy, beside the 1.0 flow through placement with its checks, `signoff --early` and the floorplan check |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one 1.0 stage each, restarting from the saved database of the stage before |
+| `make views` | GDS, LEF, late and early Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and the scan chain order of 1.0 |
+| `make eco-final`, `make eco-views` | release 1.1 from the routed 1.0 database, and its views |
+| `make eco-vectors` | regenerate the 1.1 bench vectors in `tests/cases_1_1` from the patched model |
+| `make signoff` | 1.0 and 1.1 to GDS and views, the project's scripts on both final databases, then both `signoff` runs, recorded in `runs/signoff.csv` |
+| `python3 model/scenes.py` | regenerate the 1.0 bench vectors in `tests/cases` |
 
 `.ci/run` installs what CI needs and calls `make ci`. A stage is redone only
 when the content of its inputs changes. `build/` is not committed; `views/`
-holds committed copies of the abstract and the timing models.
+and `views_1_1/` hold committed copies of each release's abstract and timing
+models.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan and clocking.
+- `doc/spec.rst`: the specification, with the floorplan, clocking and both releases.
 - `doc/interface.rst`: ports, streams and registers.
-- `doc/integration.rst`: what the SoC needs to place, time and start the block.
+- `doc/integration.rst`: what the SoC needs to place, time and start the block, and what changes with 1.1.
 - `doc/design_review.rst`: the review's findings and the test or run that covers each.
 - `scripts/README.rst`: the project's own checks.
+- `tb/README.rst`, `model/README.rst`: the testbench and the reference model.
