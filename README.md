@@ -42,11 +42,11 @@ them; every 1.0 figure comes from `release_1_0`, which the rebuild repeated.
 | Setup at SS, 5% OCV, 28 ps uncertainty, extracted | 941 ps, slack >= 0 | +20.7 ps (func); +711.2 ps (shift, 10 ns); TNS 0 | +21.1 ps (func); +775.4 ps (shift, 10 ns); TNS 0 |
 | Hold at SS, TT and FF, extracted | slack >= 0 | +15.9 ps, +10.9 ps and +3.1 ps in both modes; TNS 0 | +15.8, +11.2 and +3.3 ps in both modes; TNS 0 |
 | Port skew at SS | 5% of the period (47.05 ps) | 33.0 ps over 312 `clk` port registers | 33.8 ps over 309 `clk` port registers |
-| Clock slew at TT | 60 ps | 52.8 ps, at the leaf that took the eight core-copy flops | 27.6 ps |
+| Clock slew at TT | 60 ps | 52.8 ps, at `u_regs.cfg_conf_min[6]_reg/CLK` | 27.6 ps |
 | Clock latency at SS (mean, flops) | none; given to the SoC | `clk` 372.8 ps, skew 87.1 ps; `pclk` 139.1 ps, skew 20.8 ps (`clock_trees.py`) | `clk` 371.3 ps, skew 87.3 ps; `pclk` 135.7 ps, skew 16.5 ps |
 | Throughput | 8 cycles per pixel | 8.00 (`bench_cycles_per_pixel`) | 8.00 (`bench_cycles_per_pixel`) |
 | Bit-exact against the model | every result | 12 of 12 runs pass on the RTL and the synthesized netlist; `apb_reset` and `conf_min_switch` fail on the final netlist (`cfg_conf_min[7]`) | 10 of 10 bench runs pass on the RTL and on the synthesized and final netlists |
-| RTL against the netlists | every register | 1 of 9678 registers' next states differ from the synthesised netlist: u_regs.cfg_conf_min[7]_reg; 1 of 9718 registers' next states differ from the RTL: u_regs.cfg_conf_min[7] | 9,690 of 9,690 registers proved (rtl), 9,642 of 9,642 (equiv) |
+| RTL against the netlists | every register | 9,677 of 9,678 registers proved (equiv) and 9,717 of 9,718 (rtl); `u_regs.cfg_conf_min[7]` differs | 9,690 of 9,690 registers proved (rtl), 9,642 of 9,642 (equiv) |
 | Mutants caught | 85% of all, 70% of control (26 of 30, 14 of 20) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 100% of lines, 100% of branches, one exclusion | 815 of 815 lines, 318 of 318 branches, one exclusion |
 | Cells | about 50,000 | 36,374 at synthesis; 45,806 routed | 36,567 at synthesis; 45,595 routed |
@@ -55,7 +55,7 @@ them; every 1.0 figure comes from `release_1_0`, which the rebuild repeated.
 | Outline, aspect ratio | die area at most 45,420 um2; 1:1 to 1.6:1 | unchanged | die 237.60 x 191.16 um (45,419.6 um2), core 235.44 x 189.0 um, die aspect 1.24 |
 | Scan chains | at most 640 flops, one clock each | 635 to 640 on `clk`, 136 on `pclk` (`check_floorplan.py --scan-only`); shift through every chain passes (`scan_shift.py`) | 635 to 638 on `clk`, 112 on `pclk` |
 | SLVT share, final netlist | at most 35% of cells | 4.6% (2,096 of 45,806; `slvt_share.py`), 6.1% at synthesis | 4.5% (2,067 of 45,595), 6.3% at synthesis |
-| Static IR drop per rail, fed under the bump pads | at most 3% | 1.70% worst rail at 99.2 mW | 1.70% VDD, 1.61% VSS at 99.2 mW |
+| Static IR drop per rail, fed under the bump pads | at most 3% | 1.70% VDD, 1.61% VSS at 99.2 mW | 1.70% VDD, 1.61% VSS at 99.2 mW |
 | Power at the workload, TT | estimate | 99.2 mW, of it 77.8 mW counted for the SRAMs | 99.2 mW, of it 77.8 mW counted for the SRAMs (21.8 mW from their Liberty views, 56.0 mW the specification's assumption) |
 | DRC, LVS | clean | DRC 0 markers; LVS and routing: 6 nets open (the swapped cells' nets) | DRC 0 markers; LVS 0 opens, 0 shorts; routing 0 violations |
 | Register file behind clock gates | at least 90% | 97.9% (4,184 flops, 1,525.1 um2, 28 gates; `rf_report.py`) | 97.9%, the same flops |
