@@ -96,12 +96,13 @@ touched, the chain lengths and the timing before and after.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table of both releases;
-the model, bench and vectors of 1.1 as patches and new cases, passing with
-full coverage; the netlist patch and the ECO through placement, scan
-stitching and routing; the project's
-scripts on both final databases; the sign-off of 1.0 in the same run. `.ci/run` runs the function
-checks of both releases beside the 1.0 flow through placement.
+Closed: the specification, interface and review table of both releases; the
+model, bench and vectors of 1.1 as patches and new cases, passing with full
+coverage; the netlist patch and the ECO through placement, scan stitching and
+routing; the project's scripts, which passed on both final databases of the
+first 1.1 build; and the sign-off of 1.0, repeated in the same run. `.ci/run`
+runs the function checks of both releases beside the 1.0 flow through
+placement.
 
 Open, each named in the run records:
 - Hold at FF passes by 3.3 ps in both releases, and every path through an
