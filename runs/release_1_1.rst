@@ -114,6 +114,14 @@ LOCK PASS). Release 1.1 is not signed off. Its open items stand in
 ``signoff/pending``, and its figures in the README and the integration notes
 come from the first sign-off of this run, with its faults named.
 
+A trial of that repair before the ECO's route, made in the same clone from a
+scratch commit that was not kept, read the 1.0 final SPEF for the old nets and
+left the new nets without parasitics (``EST-0027``, wire-load models). The
+flag path was then not among the 33 endpoints under 40 ps of setup slack,
+all of them 1.0 paths that the held cells could not change, although routed
+it misses by 17 to 21 ps. Pre-route repair therefore needs estimated wires on
+the new nets. The trial was stopped after placement.
+
 Next steps, in order: choose the fallback chain neighbour by clock arrival as
 well as by distance, and put the hold buffers that remain and the setup swaps
 in before the ECO's one detailed route, timed on the 1.0 parasitics of the old
