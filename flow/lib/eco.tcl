@@ -1,5 +1,11 @@
 # ECO procedures
 
+# Names in the netlists are Verilog's. The database escapes the brackets of a name that is
+# not a bus bit.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 # Nets whose pins change lose their wires and route again.
 set touched [dict create]
 set touched_now [dict create]
@@ -107,4 +113,59 @@ proc eco_misses {scene side margin} {
         }
     }
     return $misses
+}
+
+# worst hold slack at one endpoint over both corners
+proc worst_hold {name} {
+    set worst 1e30
+    foreach scene {fast slow} {
+        sta::with_output_to_variable text [list report_checks -scenes $scene -path_delay min \
+            -to [sta::find_pin $name] -format end]
+        foreach {line slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    if {$worst == 1e30} {
+        error "no hold path ends at $name"
+    }
+    return $worst
+}
+
+# Chain hold buffers before each ECO endpoint that misses hold by less than the margin at
+# FF or SS, until it meets the margin. Returns the number of buffers.
+proc buffer_hold_misses {margin cell limit} {
+    global new_insts
+    set block [ord::get_db_block]
+    set endpoints [dict create]
+    foreach scene {fast slow} {
+        foreach miss [eco_misses $scene min $margin] {
+            set name [lindex $miss 0]
+            if {[$block findBTerm $name] eq "NULL"} {
+                dict set endpoints $name [sta::find_pin $name]
+            }
+        }
+    }
+    set added 0
+    dict for {name pin} $endpoints {
+        set before [worst_hold $name]
+        for {set count 0} {[worst_hold $name] < $margin} {incr count} {
+            if {$count == $limit} {
+                error "$name still misses hold after $count buffers"
+            }
+            set db_pin [sta::sta_to_db_pin $pin]
+            lassign [location [$db_pin getInst]] x y
+            set buffer_name eco_hold[expr {$added + 1}]
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $buffer_name -net_name ${buffer_name}_net
+            set buffer [$block findInst $buffer_name]
+            lappend new_insts $buffer
+            foreach buffer_pin [$buffer getITerms] {
+                touch [$buffer_pin getNet]
+            }
+            incr added
+        }
+        progress [format "%d hold buffers before %s, hold %.1f ps before, %.1f ps after" $count $name $before [worst_hold $name]]
+    }
+    return $added
 }

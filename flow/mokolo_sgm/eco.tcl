@@ -61,12 +61,6 @@ while {[gets $file line] >= 0} {
 close $file
 progress "patch: [llength $cells] cells, [llength $registers] registers, [llength $drives] endpoints driven anew"
 
-# Names in the netlists are Verilog's. The database escapes the brackets of a name that is
-# not a bus bit.
-proc db_name {name} {
-    return [string map {[ \\[ ] \\]} $name]
-}
-
 proc find_inst {name} {
     global block
     set inst [$block findInst [db_name $name]]
@@ -362,6 +356,57 @@ dict for {chain rows} $chains {
     }
 }
 close $file
+
+# repair the ECO's paths before the route
+# One route is all that the routed start takes (runs/eco_1_1.rst), so setup and hold are
+# repaired here, on placement estimates for every net: the new nets have no wires yet, and
+# the estimate gives them their length. On the flag path into u_sum.queue_entry[2][16] the
+# estimate read -19.7 ps where the routed wires of the same placement gave -21.2 ps, and on
+# the scan input of u_regs.cfg_conf_min[7] it read -55.5 ps of hold for -45.9 ps routed.
+# Setup is repaired to a margin of 10 ps, on the new cells alone, by threshold swaps and
+# sizing, with every start cell and untouched net held. An ECO endpoint that misses hold
+# by less than 5 ps at FF or SS gets hold buffers until it meets the margin.
+set setup_margin_ps 10.0
+set hold_margin_ps 5.0
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_chain_limit 12
+
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+set masters [dict create]
+foreach inst $new_insts {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set setup_misses [eco_misses slow max $setup_margin_ps]
+foreach miss $setup_misses {
+    progress "placed: setup [lindex $miss 1] ps at [lindex $miss 0]"
+}
+if {[llength $setup_misses]} {
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_cells [lmap inst $new_insts {$inst getName}]]
+    unset_dont_touch [get_nets [dict keys $touched]]
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_buffering -skip_pin_swap -skip_gate_cloning \
+        -skip_size_down
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+}
+set changed 0
+foreach inst $new_insts {
+    set old [dict get $masters [$inst getName]]
+    if {[[$inst getMaster] getName] ne $old} {
+        progress "[$inst getName] from $old to [[$inst getMaster] getName]"
+        incr changed
+    }
+}
+foreach miss [eco_misses slow max $setup_margin_ps] {
+    progress "placed, after repair: setup [lindex $miss 1] ps at [lindex $miss 0]"
+}
+set hold_buffers [buffer_hold_misses $hold_margin_ps $hold_cell $hold_chain_limit]
+legalize_new_cells
+progress [format "placed: %d new cells changed, %d hold buffers; setup %.1f ps at SS, hold %.1f ps at FF on estimates" \
+    $changed $hold_buffers [corner_slack slow max] [corner_slack fast min]]
 write_db $out/5_eco_placed.odb
 progress "placed database written"
 
@@ -384,4 +429,4 @@ foreach name [dict keys $touched] {
 }
 close $file
 stage_figures 5_eco_routed [dict create drc_violations $violations cells_added [llength $new_insts] \
-    touched_nets [dict size $touched]]
+    touched_nets [dict size $touched] placed_cells_changed $changed hold_buffers $hold_buffers]
