@@ -133,7 +133,7 @@ proc worst_hold {name} {
 
 # Chain hold buffers before each ECO endpoint that misses hold by less than the margin at
 # FF or SS, until it meets the margin. Returns the number of buffers.
-proc buffer_hold_misses {margin cell limit} {
+proc buffer_hold_misses {margin hold_cell limit} {
     global new_insts
     set block [ord::get_db_block]
     set endpoints [dict create]
@@ -148,6 +148,7 @@ proc buffer_hold_misses {margin cell limit} {
     set added 0
     dict for {name pin} $endpoints {
         set before [worst_hold $name]
+        set last none
         for {set count 0} {[worst_hold $name] < $margin} {incr count} {
             if {$count == $limit} {
                 error "$name still misses hold after $count buffers"
@@ -155,17 +156,24 @@ proc buffer_hold_misses {margin cell limit} {
             set db_pin [sta::sta_to_db_pin $pin]
             lassign [location [$db_pin getInst]] x y
             set buffer_name eco_hold[expr {$added + 1}]
-            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name $buffer_name -net_name ${buffer_name}_net
-            set buffer [$block findInst $buffer_name]
+            # insert_buffer may number the name that it is given, so the buffer is found
+            # as the new driver of the endpoint's net
+            set buffer [[[$db_pin getNet] getFirstOutput] getInst]
+            if {[[$buffer getMaster] getName] ne $hold_cell} {
+                error "no hold buffer drives $name after insert_buffer"
+            }
             lappend new_insts $buffer
+            set last [$buffer getName]
             foreach buffer_pin [$buffer getITerms] {
                 touch [$buffer_pin getNet]
             }
             incr added
         }
-        progress [format "%d hold buffers before %s, hold %.1f ps before, %.1f ps after" $count $name $before [worst_hold $name]]
+        progress [format "%d hold buffers before %s, the last %s; hold %.1f ps before, %.1f ps after on estimates" \
+            $count $name $last $before [worst_hold $name]]
     }
     return $added
 }
