@@ -371,9 +371,65 @@ set hold_margin_ps 5.0
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_chain_limit 12
 
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $flow_sdc
-estimate_parasitics -placement
+
+# give the new loads of a start net near its slew limit a buffer of their own
+# The start net then keeps the load that the 1.0 repair sized its driver for, plus the
+# buffer. On the first ECO the reset net behind the presetn input buffer, which took 14
+# new loads beside its 44, read 320.8 ps at SS on the routed wires, over the 320 ps
+# max_transition of every standard-cell pin in the kit's SS Liberty, and 275.6 ps on
+# placement estimates; so a start net whose estimated slew passes 80% of the limit splits.
+# Clock nets are the tree's and are left alone.
+set slew_limit_ps 320.0
+set split_cell BUFx4_ASAP7_75t_R
+set split_count 0
+proc sta_pin {iterm} {
+    return [sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+foreach net [dict values $touched] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [$driver getInst] in $new_insts} {
+        continue
+    }
+    set new_loads {}
+    set old_loads 0
+    set slew 0.0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        if {[$pin getInst] in $new_insts} {
+            lappend new_loads $pin
+        } else {
+            incr old_loads
+        }
+        set slew [expr {max($slew, [get_property [sta_pin $pin] slew_max])}]
+    }
+    if {[llength $new_loads] == 0 || $old_loads == 0 || $slew <= 0.8 * $slew_limit_ps} {
+        continue
+    }
+    set points [lmap pin $new_loads {location [$pin getInst]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    incr split_count
+    insert_buffer -buffer_cell $split_cell -net [get_nets -of_objects [sta_pin [lindex $new_loads 0]]] \
+        -load_pins [lmap pin $new_loads {sta_pin $pin}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_split$split_count -net_name eco_split${split_count}_net
+    set buffer [[[[lindex $new_loads 0] getNet] getFirstOutput] getInst]
+    if {[[$buffer getMaster] getName] ne $split_cell} {
+        error "no buffer drives the new loads of [$net getName] after insert_buffer"
+    }
+    lappend new_insts $buffer
+    foreach pin [$buffer getITerms] {
+        touch [$pin getNet]
+    }
+    progress [format "%s: %d new loads beside %d behind %s, slew %.1f ps on estimates" \
+        [$net getName] [llength $new_loads] $old_loads [$buffer getName] $slew]
+}
+
 set masters [dict create]
 foreach inst $new_insts {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -429,4 +485,5 @@ foreach name [dict keys $touched] {
 }
 close $file
 stage_figures 5_eco_routed [dict create drc_violations $violations cells_added [llength $new_insts] \
-    touched_nets [dict size $touched] placed_cells_changed $changed hold_buffers $hold_buffers]
+    touched_nets [dict size $touched] placed_cells_changed $changed hold_buffers $hold_buffers \
+    split_buffers $split_count]

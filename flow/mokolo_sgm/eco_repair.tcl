@@ -96,6 +96,11 @@ foreach {scene side} {slow max fast min slow min} {
         error "the ECO still misses $side timing at $scene: [lindex $misses 0]"
     }
 }
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+if {$slew_misses || $capacitance_misses} {
+    error "$slew_misses slew and $capacitance_misses capacitance misses on the routed ECO"
+}
 write_db $out/5_route.odb.tmp
 file copy -force $out/5_eco_routed.spef $out/5_route.spef
 
@@ -122,6 +127,5 @@ if {$moved || $resized} {
 }
 
 stage_figures 5_eco [dict create cells_added [llength $new_insts] threshold_swaps $swapped \
-    touched_nets [dict size $touched] slew_misses [sta::max_slew_violation_count] \
-    capacitance_misses [sta::max_capacitance_violation_count] \
+    touched_nets [dict size $touched] slew_misses $slew_misses capacitance_misses $capacitance_misses \
     routed_setup_ss_ps [dict get $before setup_ss_ps] routed_hold_ff_ps [dict get $before hold_ff_ps]]
