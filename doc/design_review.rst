@@ -267,7 +267,8 @@ the 1.1 configuration.
        clock net where such a chain has room, else next to the nearest
        ``clk`` flop on a chain with room, and the chain view is written again.
        In the ECO run ``eco_1_1`` seven of the eight core-copy flops filled
-       chains 5 and 6 to 640, and ``cfg_conf_min[7]`` went on chain 11.
+       chains 5 and 6 to 640, and ``cfg_conf_min[7]`` went on chain 11, with
+       two hold cells at its scan input.
      - ``check_floorplan.py`` (chain lengths and clocks) and
        ``scan_shift.py`` (every chain) on the 1.1 database, both run by
        ``make signoff``
@@ -289,7 +290,8 @@ the 1.1 configuration.
        ``release_1_1`` the first ECO hung ``cfg_conf_min[7]`` on the leaf of
        its chain neighbour, behind another gate, and ``equiv``, ``crossings``
        and the gate-level runs ``apb_reset`` and ``conf_min_switch`` failed
-       on it.
+       on it. In the signed-off ECO it hangs on the leaf of its sibling
+       ``cfg_width[6]``, and ``equiv``, ``crossings`` and ``gatesim`` pass.
    * - E3
      - Write PENALTY = 0x00FF_780A and read it back. ``apb_prdata[23:16]``
        has no flops of its own in 1.0 (its bits are tied low or share the

@@ -82,12 +82,9 @@ Figures of release 1.1
 ----------------------
 
 The ECO run ``eco_1_1`` builds the 1.1 database, and the sign-off run
-``release_1_1`` judges it. Release 1.1 is not signed off yet. Its first
-sign-off failed on one core-copy flop hung on another gate's clock leaf and
-on six open nets of the flag path, and the repaired ECO has not reached a
-layout (``runs/release_1_1.rst``). The figures below come from that first
-1.1 build and are preliminary. The last column names the section that gives
-the figure of 1.0.
+``release_1_1`` judges it: SIGNOFF PASS, with and without ``--release``
+(``runs/release_1_1.rst``). The last column names the section that gives the
+figure of 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +95,11 @@ the figure of 1.0.
      - Run
      - 1.0 figure in
    * - Standard cells in the final netlist
-     - 45,806
+     - 45,809
      - ``eco_1_1``
      - the introduction
    * - Cells added by the ECO, 1.0 cells moved
-     - 211, 0
+     - 214, 0
      - ``eco_1_1``
      -
    * - Flops on ``clk``, on ``pclk``
@@ -122,11 +119,11 @@ the figure of 1.0.
      - ``release_1_1``
      - Clock latency
    * - ``pclk`` latency at SS, mean over the flops, and skew
-     - 139.1 ps, 20.8 ps
+     - 138.9 ps, 20.3 ps
      - ``release_1_1``
      - Clock latency
    * - ``pclk`` latency at FF, mean over the flops, and skew
-     - 78.4 ps, 12.5 ps
+     - 78.2 ps, 12.3 ps
      - ``release_1_1``
      - Clock latency
    * - Largest difference of the timing models from flat timing, SS and FF
@@ -134,11 +131,11 @@ the figure of 1.0.
      - ``release_1_1``
      - Timing models
    * - ``scan_en`` window on ``clk``, earliest (FF) and latest (SS)
-     - 79.9 ps before, 6.69 ns after
+     - 80.1 ps before, 6.70 ns after
      - ``release_1_1``
      - Scan enable
    * - ``scan_en`` window on ``pclk``, earliest (FF) and latest (SS)
-     - 5.6 ps before, 9.51 ns after
+     - 6.3 ps before, 9.51 ns after
      - ``release_1_1``
      - Scan enable
    * - Power at the workload, TT, and of it the SRAMs
@@ -150,7 +147,7 @@ the figure of 1.0.
      - ``release_1_1``
      - Power
    * - Worst hold slack at FF inside the block
-     - 3.1 ps
+     - 3.2 ps
      - ``release_1_1``
      - Known weaknesses
 

@@ -2,14 +2,15 @@ ECO of release 1.1
 ==================
 
 This run made the release 1.1 layout from the routed 1.0 database. It is the
-ECO part of the run ``release_1_1``: a clean clone on an empty build folder,
-``make signoff THREADS=8`` at commit 06349ef, and the ECO again at commits
-68d9dfc and a7f77ea (``runs/release_1_1.rst``). The 1.0 stages of that clone
-were built from the empty folder at commit 6161553, whose 1.0 build inputs
-are the same. The figures below are those of the first ECO (06349ef) unless
-the second is named. Its 1.0 netlists have the MD5 of ``release_1_0``'s
-(``1_synth.v`` 68bd398e759c14eca53fb6e2697b63be, ``6_final.v``
-90d653faccf188082a7f6d3e1f6064e0), and so do its LEF and eight Liberty views.
+ECO part of the run ``release_1_1`` (``runs/release_1_1.rst``): a clean clone
+on an empty build folder under ``/var/cache``, with an empty HOME, whose 1.0
+stages were built from the empty folder at commit 6161553 (the 1.0 build
+inputs of every later commit are the same). The layout that was signed off
+was made at commit 551dbe9 by ``make build/mokolo_sgm_1_1/6_final.odb`` and
+``make eco-views`` (8 threads); the attempts before it are listed at the end. Its 1.0 netlists have the MD5 of
+``release_1_0``'s (``1_synth.v`` 68bd398e759c14eca53fb6e2697b63be,
+``6_final.v`` 90d653faccf188082a7f6d3e1f6064e0), and so do its LEF and eight
+Liberty views.
 
 Stages
 ------
@@ -19,16 +20,19 @@ Stage                       Minutes     Full 1.0 rebuild in the same clone
 ==========================  ==========  ===============================================
 patched copy, synthesis     2.1         synthesis 2.0
 netlist patch               1.2         floorplan 3.6, placement 12.4
-ECO: place and route        22.9        clock tree 17.1, route 53.3
-repair on extracted wires   2.7         repair on extracted wires 23.0
-final                       4.2         final 5.3
-total to the final layout   33.1        116.9
+ECO: place, repair, route   23.6        clock tree 17.1, route 53.3
+repair on extracted wires   1.5         repair on extracted wires 23.0
+final                       3.8         final 5.3
+total to the final layout   32.2        116.9
 ==========================  ==========  ===============================================
 
-The machine was shared with the 1.0 scripts and sign-off run of the same
-clone, which slows each stage but changes no result. The ECO's detailed route
-takes most of its stage: the router reads and checks the whole design again,
-however few nets change.
+The synthesis of the patched RTL and the netlist patch ran at commit 06349ef
+and were not redone later, since their inputs did not change; their times
+are those of that build. The ECO and the stages after it ran at 551dbe9 on
+8 threads; the views took 7.8 minutes more, beside a sign-off run of the
+``frozen`` check alone. The ECO's detailed
+route takes most of its stage: the router reads and checks the whole design
+again, however few nets change.
 
 The patch
 ---------
@@ -62,13 +66,13 @@ sign-off proves the result against the resynthesized netlist.
 Placement, clocks and chains
 ----------------------------
 
-The 211 new cells went to the mean place of what they connect to and were
-legalized with every 1.0 cell locked: 342.8 um of displacement in all, 7.1 um
-at most. No 1.0 cell moved or changed size. Each new register hangs on the
-clock leaf of the nearest register that shares its clock net in the
-resynthesized netlist, so it sits behind the same clock gate (the transfer
-registers, the core copy and each queue slot) or on an ungated ``pclk`` leaf
-(shadow and read data).
+The 211 cells of the patch went to the mean place of what they connect to
+and were legalized with every 1.0 cell locked: 342.8 um of displacement in
+all, 7.1 um at most. No 1.0 cell moved or changed size. Each new register
+hangs on the clock leaf of the nearest register that shares its clock net in
+the resynthesized netlist, so it sits behind the same clock gate (the
+transfer registers, the core copy and each queue slot) or on an ungated
+``pclk`` leaf (shadow and read data).
 
 =======  ======  =====  ==============================================
 Chain    1.0     1.1    New flops
@@ -86,91 +90,146 @@ The siblings of the core copy lie on chains 5 and 6, which took seven of the
 eight flops up to the limit of 640. ``cfg_conf_min[7]`` therefore follows the
 nearest ``clk`` flop on a chain with room, ``u_sequencer.iss_pred_min[24]`` on
 chain 11, while its clock comes from the leaf of its nearest sibling,
-``u_regs.cfg_width[6]``, behind the core copy's gate. Its shift path from
-chain 11 is timed like any other. In the first ECO of this run the flop took
-the clock leaf of its chain neighbour too, and the sign-off failed on it
-(``runs/release_1_1.rst``).
+``u_regs.cfg_width[6]`` (``clknet_2_3__leaf__27256_``, behind the core copy's
+gate). Its scan input therefore comes from a flop on an earlier leaf of
+another tree branch, and the repair below gives it two hold cells.
 
-Routing and repair
-------------------
+Repair before the route
+-----------------------
 
-The ECO touched 320 nets (316 in the second ECO): those of the new cells, the
-clock leaves, scan enables and chain links they joined, and the D pins and
-port buffers driven anew. Only these lost their wires. Detailed routing left
-0 violations. Sign-off's ``frozen`` check of the first ECO counted 394 nets
-rerouted, against at most 400: the router also moved some neighbours.
+A detailed route in a new session on the routed ECO database broke untouched
+1.0 nets (see the attempts below), so the ECO routes once, and setup, hold
+and slew are repaired before that route. Every net is timed on placement
+estimates, since the new nets have no wires yet. On the placement of the
+second attempt, the estimates read -19.7 ps of setup on the flag path, where
+its routed wires gave -21.2 ps, and -55.5 ps of hold at the scan input of
+``cfg_conf_min[7]``, where the routed wires gave -45.9 ps. In this order,
+with every 1.0 cell and untouched net held:
 
-On the extracted wires one ECO path missed setup by 17.2 ps at SS::
+* Slew: a 1.0 net that took new loads and whose estimated slew passes 80% of
+  the kit's 320 ps limit gives its new loads a buffer of their own. Only the
+  reset net behind the ``presetn`` input buffer qualified: 14 new loads
+  beside 44, 275.6 ps estimated (320.8 ps on the routed wires of an ECO
+  without the split). Its new loads now hang on ``eco_split19714``
+  (BUFx4).
+* Setup, to a 10 ps margin on the new cells alone: the flag path into
+  ``u_sum.queue_entry[2][16]`` read -19.7 ps, and ``repair_timing`` swapped
+  ``u_sum.eco_1061_`` (INVx1) and ``u_sum.eco_1923_`` (AO21x1) from RVT to
+  SLVT. The patch copies the queue's shift and load control for the new bit,
+  and the copy has unsized cells where the 1.0 control had been repaired.
+* Hold, to a 5 ps margin at FF and SS on each ECO endpoint: two HB4xp67
+  delay cells before ``cfg_conf_min[7]/SI`` took it from -62.6 ps to +30.7 ps
+  on the estimates (the first left it under the margin). HB4xp67 is on the
+  flow's don't-use list, which keeps the weak xp cells out of synthesis and
+  repair; the ECO names it for hold alone, since it gives about 35 ps at FF
+  where a BUFx2 gives 13 ps, and so takes fewer cells and nets.
 
-    dsp_ready (in)                       424.0 external delay
-    input4458/Y (BUFx2_ASAP7_75t_L)
-    u_sum.eco_1061_/Y (INVx1_ASAP7_75t_R) ... 8 cells of the copied queue control
-    u_sum.queue_entry[2][16]_reg/D       -17.2 ps
+Afterwards the worst setup slack over the whole block read +5.7 ps on the
+estimates and the worst hold -41.7 ps at FF, both on 1.0 paths (SRAM inputs
+for hold) that the routed wires meet; the estimates are used only for the
+ECO's own endpoints.
 
-The patch copies the queue's shift and load control for the new bit, and the
-copy has unsized cells where the 1.0 control had been repaired. The repair
-stage held every 1.0 cell and untouched net and let ``repair_timing`` change
-the new cells only. It swapped ``u_sum.eco_1061_`` and ``u_sum.eco_1923_``
-from RVT to SLVT, and the ECO's worst setup slack became +16.9 ps at SS on
-the flow's constraints, with no hold endpoint of the ECO under the 5 ps
-margin. The swaps were made with incremental routing started, which took the
-wires off the two cells' six nets, and sign-off found them open. The second
-ECO (``cfg_conf_min[7]`` on its sibling's leaf) missed setup by 21.25 ps on
-the same path and hold by 45.9 ps at that flop's scan input, and its repair
-stage crashed in the first swap (``runs/release_1_1.rst``).
+Routing and repair on the extracted wires
+-----------------------------------------
 
-Flow timing of the first ECO, in ps, on its extracted wires (flow constraints,
-``scan_en`` free, worst over all paths):
+The ECO touched 319 nets: those of the new cells, the clock leaves, scan
+enables and chain links they joined, the D pins and port buffers driven
+anew, and the nets of the split buffer and the hold cells. Only these lost
+their wires. Detailed routing left 0 violations. Sign-off's ``frozen`` check
+counted 398 nets rerouted, against at most 400: the router also
+moved some neighbours.
 
-==================  ======  ======  =======
-Figure              1.0     ECO     repair
-==================  ======  ======  =======
-setup, SS           +21.1   -17.2   +16.9
-hold, FF            +3.3    +3.1    +3.1
-hold, SS            +15.4   +15.5   +15.5
-==================  ======  ======  =======
+The repair stage then timed the extracted wires. It found no ECO endpoint
+under its 5 ps setup margin, so it swapped nothing, and no hold, slew or
+capacitance miss, any of which would have stopped it. Its swap path (new
+logic cells on a missing path taken to SLVT on the database itself, after an
+empty incremental round builds the router's grid) was tried on the routed
+database of the second attempt: it mended that attempt's -21.25 ps with
+seven swaps, and two such swaps kept every wire of their six nets.
 
-Sign-off's slack of the first ECO against ``release_1_0`` (``slack`` check,
-extracted, 5% OCV), in ps. Six nets of the flag path were open in that
-layout and had no parasitics, so its figures for those paths are not
-reliable, and the layout did not pass sign-off:
+The ECO stage times its routed wires too, but it read its constraints on the
+placement estimates, so the registers that its port budgets count from were
+chosen on estimated clock arrivals; its worst hold, -7.6 ps at FF, is the
+input path from ``scan_in[14]``, whose budget counts from such a register. Its
+figures therefore differ from those of the repair stage, which reads the constraints on the extracted
+wires as sign-off does. The table gives the repair stage's.
+
+Flow timing, in ps, on the extracted wires (flow constraints, ``scan_en``
+free, worst over all paths):
+
+==================  ======  ==========
+Figure              1.0     1.1 routed
+==================  ======  ==========
+setup, SS           +21.1   +17.4
+hold, FF            +3.3    +3.2
+hold, SS            +15.4   +15.5
+slew misses         0       0
+==================  ======  ==========
+
+Sign-off's slack against ``release_1_0`` (``slack`` check, extracted, 5% OCV),
+in ps:
 
 =====  ======  ========================  ========================
 Mode   Corner  Setup WNS, 1.1 (1.0)      Hold WNS, 1.1 (1.0)
 =====  ======  ========================  ========================
-func   SS      +20.7 (+21.1)             +15.9 (+15.8)
+func   SS      +18.0 (+21.1)             +15.9 (+15.8)
 func   TT      +122.2 (+122.6)           +10.9 (+11.2)
-func   FF      +173.4 (+174.0)           +3.1 (+3.3)
-shift  SS      +711.2 (+775.4)           +15.9 (+15.8)
-shift  TT      +789.3 (+829.4)           +10.9 (+11.2)
-shift  FF      +831.5 (+858.2)           +3.1 (+3.3)
+func   FF      +173.4 (+174.0)           +3.2 (+3.3)
+shift  SS      +707.9 (+775.4)           +15.9 (+15.8)
+shift  TT      +786.2 (+829.4)           +10.9 (+11.2)
+shift  FF      +828.1 (+858.2)           +3.2 (+3.3)
 =====  ======  ========================  ========================
 
-The worst setup path in shift mode became the new crossing from
-``transfer_conf_min[6]`` to ``cfg_conf_min[6]``, bounded at one core period.
+The worst setup path at SS in functional mode runs from ``dsp_ready`` to the
+clock-gate enable ``u_sum._1968_/ENA``, a 1.0 path whose input buffer net
+took the new loads of the flag logic. In shift mode it is the new crossing
+from ``transfer_conf_min[7]`` to ``cfg_conf_min[7]``, bounded at one core
+period. Hold is unchanged within 0.3 ps.
 
 Attempts that failed
 --------------------
 
-* The first ECO's threshold swaps took the wires off six nets (above), and
-  its clock leaf for ``cfg_conf_min[7]`` came from the chain neighbour behind
-  another gate. Sign-off failed on both (``runs/release_1_1.rst``).
-* In the second ECO the repair stage crashed in its first threshold swap
-  (``grt::GlobalRouter::addDirtyNet`` from ``odb::dbInst::swapMaster``),
-  because the router's callbacks were live without incremental routing.
-
+* First ECO (06349ef). The repair stage's threshold swaps ran with
+  incremental routing started, which took the wires off the two cells' six
+  nets, and ``cfg_conf_min[7]`` took the clock leaf of its chain neighbour
+  behind another gate. Sign-off failed on both (``runs/release_1_1.rst``).
+* Second ECO (68d9dfc, a7f77ea). With the sibling's leaf, the routed ECO
+  missed setup by 21.25 ps on the flag path and hold by 45.9 ps at the scan
+  input of ``cfg_conf_min[7]``. The repair stage crashed in its first
+  threshold swap (``grt::GlobalRouter::addDirtyNet`` from
+  ``odb::dbInst::swapMaster``), because the router's callbacks were live
+  without its grid. On the same database, ``repair_timing``'s swaps after an
+  empty incremental round did not crash but again took the wires off the six
+  nets; a swap made on the database directly kept them.
+* Third ECO (62aed15). The repair before the route stopped at its first hold
+  buffer: ``insert_buffer`` numbers the name it is given, and the script
+  looked for the plain name. It now finds the buffer as the endpoint's new
+  driver (b4a3a79).
+* Fourth ECO (b4a3a79). Routed with 0 violations and repaired with no swap;
+  its sign-off passed ``equiv``, ``rtl``, ``crossings``, ``gatesim``,
+  ``routing``, ``lvs`` and ``parasitics``, which had failed before, and
+  failed ``electrical``: six pins of the ``presetn`` reset net read up to
+  320.8 ps against 320 ps at SS, and ``rebuilt``, since ``views_1_1/`` held
+  the views of the first build. The split above (860f1c5) cures the first.
+* Fifth ECO (38e7caf, views committed in 1b56221). With the split and five
+  BUFx2 before ``cfg_conf_min[7]/SI``, its sign-off with ``--record`` passed
+  every check but ``goals``: 401 nets rerouted against the estimate of 400.
+  The hold cell became HB4xp67 (551dbe9), which took two cells where five
+  BUFx2 had taken five, and 319 touched nets in place of 322.
 * ``repair_design`` before routing, with the 1.0 cells held, stopped with
   RSZ-3006: it had to buffer a new net ahead of a held load
-  (``u_regs.cfg_p1[3]_reg/SI``). Repair moved to the extracted wires.
-* Timing the patched database on placement estimates read -41.7 ps of hold at
-  the SRAM inputs and -19.7 ps of setup, on 1.0 paths that the routed wires
-  meet. Estimates are not used to judge the ECO.
+  (``u_regs.cfg_p1[3]_reg/SI``). The split above does the one repair that
+  the ECO needed, by rule.
+* A repair before the route on the 1.0 SPEF for the old nets, with the new
+  nets left bare (``EST-0027``, wire-load models), did not see the flag path.
+  Reading the SPEF after the estimates takes the estimates off the new nets
+  too, so the repair runs on estimates alone.
 * A second detailed route in a new session on the routed ECO database broke
   the connectivity of untouched 1.0 nets (``checkConnectivity break`` on
   ``cost_data[10]`` and 14 placement buffers' nets) and crashed. The repair
-  stage now routes again only when a cell moves or changes footprint.
+  stage therefore never routes.
 * Reading a path end's properties in OpenSTA crashed the timer on this layout
-  (``sta::Properties::getProperty(PathEnd*)``), so the repair stage reads the
+  (``sta::Properties::getProperty(PathEnd*)``), so the ECO scripts read the
   endpoint report as text.
 * The first ECO gave the input buffers and their nets the same names, and the
   parasitics reader took the nets' nodes for pins (STA-1652, 1,000 warnings).

@@ -10,6 +10,11 @@ routed_hold_sixth,signoff,74.1,0,4.1,0,0,7521,47296,5269e74+
 scan_order_stitched,route,23.1,0,1.1,0,0,7798,49411,353cbb6
 freeze_signoff,signoff,23.5,0,3.9,0,0,7520,45593,200e0b0
 release_1_0,signoff,21.1,0,3.3,0,0,7520,45595,596626f
-eco_1_1,route,16.9,0,3.1,0,0,7548,45806,06349ef
+eco_1_1_first,route,16.9,0,3.1,0,0,7548,45806,06349ef
 release_1_1_first,signoff,20.7,0,3.1,0,0,7548,45806,06349ef
 eco_1_1_second,route,-21.2,-21,-45.9,0,0,7548,45806,68d9dfc
+eco_1_1_fourth,route,17.4,0,3.2,0,0,7549,45811,b4a3a79
+eco_1_1_fifth,route,17.4,0,3.2,0,0,7549,45812,38e7caf
+release_1_1_fifth,signoff,18.0,0,3.2,0,0,7549,45812,1b56221
+eco_1_1,route,17.4,0,3.2,0,0,7549,45809,551dbe9
+release_1_1,signoff,18.0,0,3.2,0,0,7549,45809,73b4136

@@ -16,3 +16,20 @@ mokolo_sgm,setup_slack_ns,0.021058
 mokolo_sgm,synth_cells,36567
 mokolo_sgm,timed_endpoints,42150
 mokolo_sgm,wire_length_um,383350
+mokolo_sgm_1_1,bench_cycles,16690
+mokolo_sgm_1_1,bench_cycles_per_pixel,8
+mokolo_sgm_1_1,bench_workload_from_ns,206.6
+mokolo_sgm_1_1,bench_workload_to_ns,15623
+mokolo_sgm_1_1,cell_area_um2,7548.75
+mokolo_sgm_1_1,core_area_um2,44498.2
+mokolo_sgm_1_1,die_area_um2,45419.6
+mokolo_sgm_1_1,excepted_endpoints,208
+mokolo_sgm_1_1,exceptions,14
+mokolo_sgm_1_1,hold_slack_ns,0.003159
+mokolo_sgm_1_1,max_delays_ns,0.941
+mokolo_sgm_1_1,period_ns,0.941
+mokolo_sgm_1_1,power_mw,99.217
+mokolo_sgm_1_1,setup_slack_ns,0.018006
+mokolo_sgm_1_1,synth_cells,36374
+mokolo_sgm_1_1,timed_endpoints,42304
+mokolo_sgm_1_1,wire_length_um,386743

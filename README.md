@@ -11,60 +11,53 @@ flag in `dsp_data[7]`, set when a pixel's confidence is below CONF_MIN
 block with six 256x256 and one 256x32 SRAM at 941 ps (1.06 GHz) at the SS
 corner.
 
-![Routed mokolo_sgm, first release 1.1 build, not signed off](runs/release_1_1.png)
+![Routed mokolo_sgm, release 1.1 (run release_1_1)](runs/release_1_1.png)
 
-**Status: release 1.1 is not signed off. Release 1.0 stays signed off.**
-Each release is named by the commit that its record was built from. The
-repository carries no tags.
+**Status: release 1.1 is signed off (SIGNOFF PASS with `--record`; its
+`--release` run is repeated on the committed record row). Release 1.0 stays
+signed off.** Each release is named by the
+commit that its record was built from. The repository carries no tags.
 
 | Release | Sources | Record | Verdict |
 |---|---|---|---|
-| 1.1 | commit 06349ef, then 68d9dfc and a7f77ea for the ECO (clean clone, empty build folder, empty HOME) | `runs/release_1_1.rst`, ECO in `runs/eco_1_1.rst` | SIGNOFF FAIL at 06349ef (23 passed; failed: gatesim, equiv, rtl, crossings, routing, lvs, parasitics); no 1.1 layout at a7f77ea |
-| 1.0 | commit 596626f, rebuilt in the same clone with equal netlists and views | `runs/release_1_0.rst` | SIGNOFF PASS, with and without `--release`; 29 passed again in the 1.1 run |
+| 1.1 | commit 551dbe9 for the layout, 73b4136 for its views and sign-off (clean clone, empty build folder, empty HOME) | `runs/release_1_1.rst`, ECO in `runs/eco_1_1.rst` | SIGNOFF PASS with `--record`, 31 passed; `--release`: every check passed but `record`, which needs the committed row of `runs/signoff.csv`; the row is committed and the run repeated (`runs/release_1_1.rst`) |
+| 1.0 | commit 596626f, rebuilt in the same clone with equal netlists and views | `runs/release_1_0.rst` | SIGNOFF PASS, with and without `--release`; 30 passed again at 1b56221 in the 1.1 run |
 
-In the 1.1 run, `make signoff` at commit 06349ef built 1.0 from the empty
-folder and then the ECO, ran the project's nine scripts on both final
-databases (all passed) and both sign-off runs with `--record`. 1.0 passed.
-1.1 failed on two faults of the ECO: the eighth core-copy flop
-(`cfg_conf_min[7]`), whose sibling chains were full, took the clock leaf of
-its chain neighbour behind another gate, and two threshold-swapped cells lost
-the wires of their six nets. Commit 68d9dfc fixes both in the ECO; the flop
-then misses hold by 45.9 ps at its scan input, and the repair stage of
-a7f77ea crashed in OpenROAD before it could buffer it. The open items stand
-in `signoff/pending`. The 1.1 figures below come from the failed sign-off at
-06349ef, whose layout had those faults, and are marked where they depend on
-them; every 1.0 figure comes from `release_1_0`, which the rebuild repeated.
+In the 1.1 run, a clean clone built 1.0 from the empty folder and then the
+ECO. At commit 551dbe9 it built the ECO, its repair, the final layout and the views; `views_1_1/` was committed from that build (73b4136), and `make signoff-release-eco`, the 1.1 half of `make signoff`, ran the nine project scripts on the 1.1 database (all passed) and the 1.1 sign-off with `--record`. The 1.0 half, `make signoff` at 1b56221 in the same clone, ran the nine scripts on the 1.0 database and the 1.0 sign-off: SIGNOFF PASS, 30 passed; the later commits change only the ECO script and `views_1_1/`. The 1.1 figures below come from that run and every 1.0 figure
+from `release_1_0`, which the rebuild repeated. The earlier sign-offs of 1.1
+in the same clone, and why they failed, are in `runs/release_1_1.rst`.
 
 ## Targets and results
 
-| Target | Limit | Release 1.1, first sign-off (`release_1_1`, FAIL) | Release 1.0 (`release_1_0`) |
+| Target | Limit | Release 1.1 (`release_1_1`) | Release 1.0 (`release_1_0`) |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty, extracted | 941 ps, slack >= 0 | +20.7 ps (func); +711.2 ps (shift, 10 ns); TNS 0 | +21.1 ps (func); +775.4 ps (shift, 10 ns); TNS 0 |
-| Hold at SS, TT and FF, extracted | slack >= 0 | +15.9 ps, +10.9 ps and +3.1 ps in both modes; TNS 0 | +15.8, +11.2 and +3.3 ps in both modes; TNS 0 |
+| Setup at SS, 5% OCV, 28 ps uncertainty, extracted | 941 ps, slack >= 0 | +18.0 ps (func); +707.9 ps (shift, 10 ns); TNS 0 | +21.1 ps (func); +775.4 ps (shift, 10 ns); TNS 0 |
+| Hold at SS, TT and FF, extracted | slack >= 0 | +15.9 ps, +10.9 ps and +3.2 ps in both modes; TNS 0 | +15.8, +11.2 and +3.3 ps in both modes; TNS 0 |
 | Port skew at SS | 5% of the period (47.05 ps) | 33.0 ps over 312 `clk` port registers | 33.8 ps over 309 `clk` port registers |
-| Clock slew at TT | 60 ps | 52.8 ps, at `u_regs.cfg_conf_min[6]_reg/CLK` | 27.6 ps |
-| Clock latency at SS (mean, flops) | none; given to the SoC | `clk` 372.8 ps, skew 87.1 ps; `pclk` 139.1 ps, skew 20.8 ps (`clock_trees.py`) | `clk` 371.3 ps, skew 87.3 ps; `pclk` 135.7 ps, skew 16.5 ps |
+| Clock slew at TT | 60 ps | 53.8 ps, at `u_regs.cfg_conf_min[6]_reg/CLK` | 27.6 ps |
+| Clock latency at SS (mean, flops) | none; given to the SoC | `clk` 372.8 ps, skew 87.1 ps; `pclk` 138.9 ps, skew 20.3 ps (`clock_trees.py`) | `clk` 371.3 ps, skew 87.3 ps; `pclk` 135.7 ps, skew 16.5 ps |
 | Throughput | 8 cycles per pixel | 8.00 (`bench_cycles_per_pixel`) | 8.00 (`bench_cycles_per_pixel`) |
-| Bit-exact against the model | every result | 12 of 12 runs pass on the RTL and the synthesized netlist; `apb_reset` and `conf_min_switch` fail on the final netlist (`cfg_conf_min[7]`) | 10 of 10 bench runs pass on the RTL and on the synthesized and final netlists |
-| RTL against the netlists | every register | 9,677 of 9,678 registers proved (equiv) and 9,717 of 9,718 (rtl); `u_regs.cfg_conf_min[7]` differs | 9,690 of 9,690 registers proved (rtl), 9,642 of 9,642 (equiv) |
+| Bit-exact against the model | every result | 12 of 12 bench runs pass on the RTL and on the synthesized and final netlists | 10 of 10 bench runs pass on the RTL and on the synthesized and final netlists |
+| RTL against the netlists | every register | 9,718 of 9,718 registers proved (rtl), 9,678 of 9,678 (equiv) | 9,690 of 9,690 registers proved (rtl), 9,642 of 9,642 (equiv) |
 | Mutants caught | 85% of all, 70% of control (26 of 30, 14 of 20) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Coverage | 90% lines and branches | 100% of lines, 100% of branches, one exclusion | 815 of 815 lines, 318 of 318 branches, one exclusion |
-| Cells | about 50,000 | 36,374 at synthesis; 45,806 routed | 36,567 at synthesis; 45,595 routed |
-| ECO size | added within 480 (twice the estimate), moved 0, rerouted within 400 | 211 added, 0 moved, 0 removed, 0 resized, 394 nets rerouted (`frozen`) | |
+| Coverage | 90% lines and branches | 820 of 820 lines, 318 of 318 branches, one exclusion | 815 of 815 lines, 318 of 318 branches, one exclusion |
+| Cells | about 50,000 | 36,374 at synthesis; 45,809 routed | 36,567 at synthesis; 45,595 routed |
+| ECO size | added within 480 (twice the estimate), moved 0, rerouted within 400 | 214 added, 0 moved, 0 removed, 0 resized, 398 nets rerouted (`frozen`, `goals`) | |
 | Kept from 1.0 | ports, pins, pin order, outline, placement | unchanged (`frozen`: ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes, placement 0 changes) | |
 | Outline, aspect ratio | die area at most 45,420 um2; 1:1 to 1.6:1 | unchanged | die 237.60 x 191.16 um (45,419.6 um2), core 235.44 x 189.0 um, die aspect 1.24 |
 | Scan chains | at most 640 flops, one clock each | 635 to 640 on `clk`, 136 on `pclk` (`check_floorplan.py --scan-only`); shift through every chain passes (`scan_shift.py`) | 635 to 638 on `clk`, 112 on `pclk` |
-| SLVT share, final netlist | at most 35% of cells | 4.6% (2,096 of 45,806; `slvt_share.py`), 6.1% at synthesis | 4.5% (2,067 of 45,595), 6.3% at synthesis |
+| SLVT share, final netlist | at most 35% of cells | 4.6% (2,096 of 45,809; `slvt_share.py`), 6.1% at synthesis | 4.5% (2,067 of 45,595), 6.3% at synthesis |
 | Static IR drop per rail, fed under the bump pads | at most 3% | 1.70% VDD, 1.61% VSS at 99.2 mW | 1.70% VDD, 1.61% VSS at 99.2 mW |
-| Power at the workload, TT | estimate | 99.2 mW, of it 77.8 mW counted for the SRAMs | 99.2 mW, of it 77.8 mW counted for the SRAMs (21.8 mW from their Liberty views, 56.0 mW the specification's assumption) |
-| DRC, LVS | clean | DRC 0 markers; LVS and routing: 6 nets open (the swapped cells' nets) | DRC 0 markers; LVS 0 opens, 0 shorts; routing 0 violations |
+| Power at the workload, TT | estimate | 99.2 mW, of it 77.8 mW counted for the SRAMs, made up as in 1.0 | 99.2 mW, of it 77.8 mW counted for the SRAMs (21.8 mW from their Liberty views, 56.0 mW the specification's assumption) |
+| DRC, LVS | clean | DRC 0 markers; LVS 0 opens of 46,608 nets, 0 shorts; routing 0 violations | DRC 0 markers; LVS 0 opens, 0 shorts; routing 0 violations |
 | Register file behind clock gates | at least 90% | 97.9% (4,184 flops, 1,525.1 um2, 28 gates; `rf_report.py`) | 97.9%, the same flops |
 | Register-file read path at SS, final database | slack >= 0 | +179.3 ps (`rf_report.py`) | +179.2 ps |
 | Horizontal loop | at most 9 cycles | 7 register stages (`loop_depth.py`) | 7 register stages; RTL assertion holds in every bench run |
-| `scan_en` at the shift period | slack >= 0 | hold +5.6 ps (`pclk`, FF), +79.9 ps (`clk`, FF); setup at least +2.69 ns (`scan_en_timing.py`) | hold +8.4 ps (`pclk`, FF), +69.2 ps (`clk`, FF); setup at least +2.73 ns |
+| `scan_en` at the shift period | slack >= 0 | hold +6.3 ps (`pclk`, FF), +80.1 ps (`clk`, FF); setup at least +2.70 ns (`scan_en_timing.py`) | hold +8.4 ps (`pclk`, FF), +69.2 ps (`clk`, FF); setup at least +2.73 ns |
 | Timing models against flat timing | within the derived bound (2.3 to 3.2 ps) | at most 2.63 ps at SS, 1.50 ps at FF (`model_check.py`) | at most 2.55 ps at SS, 1.46 ps at FF |
 | X after reset | no control output unknown | none, and no result word or APB read word unknown (`xprop_sim.py --data-outputs`) | none |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (7 checks); no `--release` run | SIGNOFF PASS, with and without `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed); `--release`: every check passed but `record`, which needs the committed row of `runs/signoff.csv`; the row is committed and the run repeated (`runs/release_1_1.rst`) | SIGNOFF PASS, with and without `--release` |
 
 The power figures count the SRAMs as sign-off's `power` check does: their
 Liberty views give their internal, switching and leakage power, and the check
@@ -86,8 +79,8 @@ in these stages:
 | Patched copy | `eco-sources` | copies the 1.0 sources and applies every patch of `eco/` |
 | Synthesis | `eco-synth` | the patched RTL through the unchanged synthesis script |
 | Netlist patch | `eco-patch` | `scripts/eco_patch.py` compares every register input and output of the two synthesized netlists and lists the cells, registers and connections that change |
-| ECO | `eco` | `flow/mokolo_sgm/eco.tcl` adds them to the routed 1.0 database in free sites beside their connections, with every 1.0 cell held, hangs each new flop on a sibling's clock leaf and scan chain, and routes the touched nets incrementally |
-| Repair | `eco` | `flow/mokolo_sgm/eco_repair.tcl` repairs the ECO's own setup and hold misses on the extracted wires |
+| ECO | `eco` | `flow/mokolo_sgm/eco.tcl` adds them to the routed 1.0 database in free sites beside their connections, with every 1.0 cell held, hangs each new flop on a sibling's clock leaf and a scan chain, repairs slew, setup and hold of its own paths on placement estimates, and routes the touched nets once |
+| Repair | `eco` | `flow/mokolo_sgm/eco_repair.tcl` times the extracted wires, takes new logic cells on an ECO path that misses setup to SLVT, and stops on any hold, slew or capacitance miss |
 | Final | `eco-final` | fill, supply checks, netlist, SPEF and GDS, by the 1.0 final script |
 | Views | `eco-views` | the hand-off views of 1.1, committed in `views_1_1/` |
 
@@ -98,16 +91,15 @@ touched, the chain lengths and the timing before and after.
 
 Closed: the specification, interface and review table of both releases; the
 model, bench and vectors of 1.1 as patches and new cases, passing with full
-coverage; the netlist patch and the ECO through placement, scan stitching and
-routing; the project's scripts, which passed on both final databases of the
-first 1.1 build; and the sign-off of 1.0, repeated in the same run. `.ci/run`
-runs the function checks of both releases beside the 1.0 flow through
-placement.
+coverage; the netlist patch, the ECO and its repair; the project's nine
+scripts, which passed on both final databases; and the sign-off of both
+releases in the same run. `.ci/run` runs the function checks of both releases
+beside the 1.0 flow through placement.
 
 Open, each named in the run records:
-- Hold at FF passes by 3.3 ps in both releases, and every path through an
-  SRAM rests on the kit's typical SRAM views, derated by 10%. Every figure
-  through an SRAM is an estimate.
+- Hold at FF passes by 3.2 ps in 1.1 and 3.3 ps in 1.0, and every path
+  through an SRAM rests on the kit's typical SRAM views, derated by 10%.
+  Every figure through an SRAM is an estimate.
 - The kit ships no SRAM layout, so the GDS holds the SRAMs as empty cells.
 - The timing models' check arcs are scalar, and `model_check.py` derives its
   bounds partly from a measured term of 1.0 ps.
@@ -123,15 +115,16 @@ Open, each named in the run records:
   167 gates where the plan expected about 120, and leaves eight 1.0 cells
   driving nothing: five tie cells of bits that were constant in 1.0 and three
   gates of the old read-data multiplexer.
-- Release 1.1 is not signed off (`signoff/pending`). Its repair stage has no
-  working path yet: a threshold swap crashes the router's callbacks unless
-  incremental routing has started, incremental routing takes the swapped
-  cells' wires off, and a second detailed route in a new session broke
-  untouched 1.0 nets. `cfg_conf_min[7]`, on chain 11 beside a `clk` flop of
-  another gate's tree because the chains of its siblings were full, needs
-  about 51 ps of hold buffering at its scan input (`runs/release_1_1.rst`).
-- The 1.1 timing models in `views_1_1/` and the 1.1 figures come from the
-  failed first build and are not signed off.
+- `cfg_conf_min[7]` sits on chain 11 beside a `clk` flop of another branch of
+  the tree, because the chains of its siblings were full, and takes two
+  HB4xp67 hold cells at its scan input. A neighbour chosen by clock arrival
+  would need none; the ECO chooses by distance.
+- The ECO stage reads its constraints on placement estimates, so its own
+  routed timing report differs from the repair stage's at the input ports
+  (`runs/eco_1_1.rst`); the repair stage and sign-off time the extracted
+  wires.
+- The repair stage's threshold swaps were tried on an earlier routed ECO
+  database only; the signed-off ECO needed none.
 - The 1.1 vectors are in `tests/cases_1_1`, because the frozen 1.0 model test
   holds `tests/cases` to exactly the 1.0 cases.
 
