@@ -954,9 +954,12 @@ database into ``build/mokolo_sgm_1_1/``. It works in these steps:
    on another group's leaf would load in the wrong cycles.
 4. It puts the new flops on the scan chains as section Clocks and scan gives
    and writes the new chain order.
-5. It routes the changed nets incrementally, repairs setup, hold, slew and
-   capacitance on the nets that it touched, extracts the parasitics and writes
-   the database, the GDS and the views.
+5. It repairs slew, setup and hold of the paths that it touched on
+   placement estimates, routes the changed nets incrementally in one detailed
+   route, and extracts the parasitics. A repair stage then times the
+   extracted wires, mends a setup miss of the new logic by threshold swaps,
+   which keep every wire, and stops on any hold, slew or capacitance miss.
+   The final stage writes the database, the GDS and the views.
 
 The hand-off views of 1.1 are committed in ``views_1_1/``, and those of 1.0
 stay in ``views/``.

@@ -5,12 +5,12 @@ This run made the release 1.1 layout from the routed 1.0 database. It is the
 ECO part of the run ``release_1_1`` (``runs/release_1_1.rst``): a clean clone
 on an empty build folder under ``/var/cache``, with an empty HOME, whose 1.0
 stages were built from the empty folder at commit 6161553 (the 1.0 build
-inputs of every later commit are the same). The layout that was signed off
-was made at commit 551dbe9 by ``make build/mokolo_sgm_1_1/6_final.odb`` and
-``make eco-views`` (8 threads); the attempts before it are listed at the end. Its 1.0 netlists have the MD5 of
-``release_1_0``'s (``1_synth.v`` 68bd398e759c14eca53fb6e2697b63be,
-``6_final.v`` 90d653faccf188082a7f6d3e1f6064e0), and so do its LEF and eight
-Liberty views.
+inputs of every later commit are the same). The layout that was signed off was
+made at commit 551dbe9 by ``make build/mokolo_sgm_1_1/6_final.odb`` and ``make
+eco-views`` (8 threads); the attempts before it are listed at the end. Its 1.0
+netlists have the MD5 of ``release_1_0``'s (``1_synth.v``
+68bd398e759c14eca53fb6e2697b63be, ``6_final.v``
+90d653faccf188082a7f6d3e1f6064e0), and so do its LEF and eight Liberty views.
 
 Stages
 ------
@@ -27,12 +27,11 @@ total to the final layout   32.2        116.9
 ==========================  ==========  ===============================================
 
 The synthesis of the patched RTL and the netlist patch ran at commit 06349ef
-and were not redone later, since their inputs did not change; their times
-are those of that build. The ECO and the stages after it ran at 551dbe9 on
-8 threads; the views took 7.8 minutes more, beside a sign-off run of the
-``frozen`` check alone. The ECO's detailed
-route takes most of its stage: the router reads and checks the whole design
-again, however few nets change.
+and were not redone later, since their inputs did not change; their times are
+those of that build. The ECO and the stages after it ran at 551dbe9 on 8
+threads; the views took 7.8 minutes more, beside a sign-off run of the
+``frozen`` check alone. The ECO's detailed route takes most of its stage: the
+router reads and checks the whole design again, however few nets change.
 
 The patch
 ---------
@@ -118,8 +117,9 @@ with every 1.0 cell and untouched net held:
   SLVT. The patch copies the queue's shift and load control for the new bit,
   and the copy has unsized cells where the 1.0 control had been repaired.
 * Hold, to a 5 ps margin at FF and SS on each ECO endpoint: two HB4xp67
-  delay cells before ``cfg_conf_min[7]/SI`` took it from -62.6 ps to +30.7 ps
-  on the estimates (the first left it under the margin). HB4xp67 is on the
+  delay cells before ``cfg_conf_min[7]/SI`` took it from -62.6 ps, the worse
+  of FF and SS, to +30.7 ps on the estimates (the first left it under the
+  margin). HB4xp67 is on the
   flow's don't-use list, which keeps the weak xp cells out of synthesis and
   repair; the ECO names it for hold alone, since it gives about 35 ps at FF
   where a BUFx2 gives 13 ps, and so takes fewer cells and nets.
@@ -133,11 +133,10 @@ Routing and repair on the extracted wires
 -----------------------------------------
 
 The ECO touched 319 nets: those of the new cells, the clock leaves, scan
-enables and chain links they joined, the D pins and port buffers driven
-anew, and the nets of the split buffer and the hold cells. Only these lost
-their wires. Detailed routing left 0 violations. Sign-off's ``frozen`` check
-counted 398 nets rerouted, against at most 400: the router also
-moved some neighbours.
+enables and chain links they joined, the D pins and port buffers driven anew,
+and the nets of the split buffer and the hold cells. Only these lost their
+wires. Detailed routing left 0 violations. Sign-off's ``frozen`` check counted
+398 nets rerouted, against at most 400: the router also moved some neighbours.
 
 The repair stage then timed the extracted wires. It found no ECO endpoint
 under its 5 ps setup margin, so it swapped nothing, and no hold, slew or
@@ -151,8 +150,9 @@ The ECO stage times its routed wires too, but it read its constraints on the
 placement estimates, so the registers that its port budgets count from were
 chosen on estimated clock arrivals; its worst hold, -7.6 ps at FF, is the
 input path from ``scan_in[14]``, whose budget counts from such a register. Its
-figures therefore differ from those of the repair stage, which reads the constraints on the extracted
-wires as sign-off does. The table gives the repair stage's.
+figures therefore differ from those of the repair stage, which reads the
+constraints on the extracted wires as sign-off does. The table gives the
+repair stage's.
 
 Flow timing, in ps, on the extracted wires (flow constraints, ``scan_en``
 free, worst over all paths):

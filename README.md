@@ -15,8 +15,8 @@ corner.
 
 **Status: release 1.1 is signed off (SIGNOFF PASS with `--record`; its
 `--release` run is repeated on the committed record row). Release 1.0 stays
-signed off.** Each release is named by the
-commit that its record was built from. The repository carries no tags.
+signed off.** Each release is named by the commit that its record was built
+from. The repository carries no tags.
 
 | Release | Sources | Record | Verdict |
 |---|---|---|---|
@@ -24,9 +24,16 @@ commit that its record was built from. The repository carries no tags.
 | 1.0 | commit 596626f, rebuilt in the same clone with equal netlists and views | `runs/release_1_0.rst` | SIGNOFF PASS, with and without `--release`; 30 passed again at 1b56221 in the 1.1 run |
 
 In the 1.1 run, a clean clone built 1.0 from the empty folder and then the
-ECO. At commit 551dbe9 it built the ECO, its repair, the final layout and the views; `views_1_1/` was committed from that build (73b4136), and `make signoff-release-eco`, the 1.1 half of `make signoff`, ran the nine project scripts on the 1.1 database (all passed) and the 1.1 sign-off with `--record`. The 1.0 half, `make signoff` at 1b56221 in the same clone, ran the nine scripts on the 1.0 database and the 1.0 sign-off: SIGNOFF PASS, 30 passed; the later commits change only the ECO script and `views_1_1/`. The 1.1 figures below come from that run and every 1.0 figure
-from `release_1_0`, which the rebuild repeated. The earlier sign-offs of 1.1
-in the same clone, and why they failed, are in `runs/release_1_1.rst`.
+ECO. At commit 551dbe9 it built the ECO, its repair, the final layout and the
+views; `views_1_1/` was committed from that build (73b4136), and `make
+signoff-release-eco`, the 1.1 half of `make signoff`, ran the nine project
+scripts on the 1.1 database (all passed) and the 1.1 sign-off with `--record`.
+The 1.0 half, `make signoff` at 1b56221 in the same clone, ran the nine
+scripts on the 1.0 database and the 1.0 sign-off: SIGNOFF PASS, 30 passed; the
+later commits change only the ECO script and `views_1_1/`. The 1.1 figures
+below come from that run and every 1.0 figure from `release_1_0`, which the
+rebuild repeated. The earlier sign-offs of 1.1 in the same clone, and why they
+failed, are in `runs/release_1_1.rst`.
 
 ## Targets and results
 
@@ -125,6 +132,9 @@ Open, each named in the run records:
   wires.
 - The repair stage's threshold swaps were tried on an earlier routed ECO
   database only; the signed-off ECO needed none.
+- In the 1.1 run `make signoff` ran as its two halves on two commits, the
+  1.0 half at 1b56221 and the 1.1 half (`make signoff-release-eco`) at
+  73b4136, not as one invocation; the commits between change no 1.0 input.
 - The 1.1 vectors are in `tests/cases_1_1`, because the frozen 1.0 model test
   holds `tests/cases` to exactly the 1.0 cases.
 
