@@ -51,8 +51,11 @@ passed on the 1.1 database, and the sign-off with ``--record``::
 
 Every check passed but ``record``, which compares the run's figures with the
 committed row of ``runs/signoff.csv``, and the row of the ``--record`` run was
-not committed yet. It is committed with this record, and the ``--release``
-run was repeated on that commit: its result is added to this record when it ends.
+not committed yet. It was committed in 2b828aa, and the ``--release`` run
+was repeated on that commit, on the same build (38.7 minutes; ``record``
+passed 19 of 19 items)::
+
+    SIGNOFF PASS mokolo_sgm_1_1: 32 passed; not applicable: antenna, levels
 
 Figures of the signed-off 1.1 layout, from the ``--release`` run at 73b4136
 (the ``--record`` run gave the same):
@@ -147,7 +150,7 @@ views of the first build.
 Verdict
 -------
 
-Release 1.1 is signed off with ``--record`` (SIGNOFF PASS, 31 passed), and
-its ``--release`` run failed only on the record row that this commit adds.
+Release 1.1 is signed off: SIGNOFF PASS with ``--record`` at 73b4136 and
+with ``--release`` at 2b828aa, on the layout built at 551dbe9.
 Release 1.0 is signed off again in the same clone (SIGNOFF PASS, 30 passed).
 ``signoff/pending`` holds no row.

@@ -13,21 +13,21 @@ corner.
 
 ![Routed mokolo_sgm, release 1.1 (run release_1_1)](runs/release_1_1.png)
 
-**Status: release 1.1 is signed off (SIGNOFF PASS with `--record`; its
-`--release` run is repeated on the committed record row). Release 1.0 stays
-signed off.** Each release is named by the commit that its record was built
-from. The repository carries no tags.
+**Status: release 1.1 is signed off (SIGNOFF PASS, with and without
+`--release`). Release 1.0 stays signed off.** Each release is named by the
+commit that its record was built from. The repository carries no tags.
 
 | Release | Sources | Record | Verdict |
 |---|---|---|---|
-| 1.1 | commit 551dbe9 for the layout, 73b4136 for its views and sign-off (clean clone, empty build folder, empty HOME) | `runs/release_1_1.rst`, ECO in `runs/eco_1_1.rst` | SIGNOFF PASS with `--record`, 31 passed; `--release`: every check passed but `record`, which needs the committed row of `runs/signoff.csv`; the row is committed and the run repeated (`runs/release_1_1.rst`) |
+| 1.1 | commit 551dbe9 for the layout, 73b4136 for its views and sign-off (clean clone, empty build folder, empty HOME) | `runs/release_1_1.rst`, ECO in `runs/eco_1_1.rst` | SIGNOFF PASS with `--record` (31 passed, at 73b4136) and with `--release` (32 passed, at 2b828aa) |
 | 1.0 | commit 596626f, rebuilt in the same clone with equal netlists and views | `runs/release_1_0.rst` | SIGNOFF PASS, with and without `--release`; 30 passed again at 1b56221 in the 1.1 run |
 
 In the 1.1 run, a clean clone built 1.0 from the empty folder and then the
 ECO. At commit 551dbe9 it built the ECO, its repair, the final layout and the
 views; `views_1_1/` was committed from that build (73b4136), and `make
 signoff-release-eco`, the 1.1 half of `make signoff`, ran the nine project
-scripts on the 1.1 database (all passed) and the 1.1 sign-off with `--record`.
+scripts on the 1.1 database (all passed) and the 1.1 sign-off with `--record`;
+the `--release` run followed at 2b828aa, once the record row was committed.
 The 1.0 half, `make signoff` at 1b56221 in the same clone, ran the nine
 scripts on the 1.0 database and the 1.0 sign-off: SIGNOFF PASS, 30 passed; the
 later commits change only the ECO script and `views_1_1/`. The 1.1 figures
@@ -64,7 +64,7 @@ failed, are in `runs/release_1_1.rst`.
 | `scan_en` at the shift period | slack >= 0 | hold +6.3 ps (`pclk`, FF), +80.1 ps (`clk`, FF); setup at least +2.70 ns (`scan_en_timing.py`) | hold +8.4 ps (`pclk`, FF), +69.2 ps (`clk`, FF); setup at least +2.73 ns |
 | Timing models against flat timing | within the derived bound (2.3 to 3.2 ps) | at most 2.63 ps at SS, 1.50 ps at FF (`model_check.py`) | at most 2.55 ps at SS, 1.46 ps at FF |
 | X after reset | no control output unknown | none, and no result word or APB read word unknown (`xprop_sim.py --data-outputs`) | none |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed); `--release`: every check passed but `record`, which needs the committed row of `runs/signoff.csv`; the row is committed and the run repeated (`runs/release_1_1.rst`) | SIGNOFF PASS, with and without `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with and without `--release` | SIGNOFF PASS, with and without `--release` |
 
 The power figures count the SRAMs as sign-off's `power` check does: their
 Liberty views give their internal, switching and leakage power, and the check
