@@ -117,7 +117,11 @@ def require_file(path):
 def flow_settings(names):
     if "FLOW_HOME" not in os.environ:
         raise RuntimeError("FLOW_HOME is not set, so the kit can't be found")
-    lines = [f"cd {{{ROOT}}}", f"source flow/{DESIGN}/setup.tcl"]
+    # A build with sources of its own reads its own settings, as its flow did.
+    setup = SOURCES / "flow" / DESIGN / "setup.tcl"
+    if not (ROOT / setup).is_file():
+        setup = pathlib.Path("flow") / DESIGN / "setup.tcl"
+    lines = [f"cd {{{ROOT}}}", f"source {{{setup}}}"]
     for name in names:
         lines.append(f'puts "{name}\\t[join ${name} \\x1f]"')
     result = subprocess.run(["tclsh"], input="\n".join(lines) + "\n", capture_output=True,

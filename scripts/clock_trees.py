@@ -500,7 +500,51 @@ def number(value, digits=1):
     return f"{value:.{digits}f}" if value is not None else "-"
 
 
-def report_lines(args, results, seconds):
+def flops_and_gates(result):
+    kinds = [result[kind] for kind in ("flop", "gate") if result[kind]]
+    low = min(stats["min"] for stats in kinds)
+    high = max(stats["max"] for stats in kinds)
+    return {"count": sum(stats["count"] for stats in kinds), "min": low, "max": high, "skew": high - low}
+
+
+# limits of a designed tree, each judged only when its option is given
+def tree_limits(check, args, results):
+    limits = []
+    structure = next(iter(results.values()))["clocks"]
+    if args.max_clock_cells is not None:
+        cells = structure["clk"]["buffers"] + structure["clk"]["inverters"]
+        passed = check.expect(cells <= args.max_clock_cells,
+                              f"clk buffers and inverters {cells}, at most {args.max_clock_cells}")
+        limits.append(("clk buffers and inverters", str(cells), f"<= {args.max_clock_cells}", passed))
+    if args.no_dummy_loads:
+        counts = {clock: structure[clock]["dummy_loads"] for clock in CLOCKS}
+        total = sum(counts.values())
+        passed = check.expect(total == 0, "dummy loads " + ", ".join(f"{count} on {clock}"
+                                                                     for clock, count in counts.items())
+                              + ", none allowed")
+        limits.append(("dummy loads on clk and pclk", str(total), "0", passed))
+    needs_slow = args.max_skew_ps is not None or args.max_ocv_ps is not None
+    if needs_slow and "SS" not in results:
+        check.fail("no SS figures, so the skew and OCV limits can't be judged")
+        return limits
+    # The skew limit spans every flop, behind a clock gate or not. A gate's own CLK pin
+    # is a gate and leaf stage ahead of its flops by design, so the +gates row is shown
+    # but not judged.
+    if args.max_skew_ps is not None:
+        skew = results["SS"]["clocks"]["clk"]["flop"]["skew"]
+        passed = check.expect(skew <= args.max_skew_ps,
+                              f"clk skew at SS over the flops, gated and ungated, {skew:.1f} ps, "
+                              f"at most {args.max_skew_ps:.1f} ps")
+        limits.append(("clk skew at SS over the flops (ps)", f"{skew:.1f}", f"<= {args.max_skew_ps:.1f}", passed))
+    if args.max_ocv_ps is not None:
+        cost = results["SS"]["setup"]["cost"]
+        passed = check.expect(cost < args.max_ocv_ps, f"OCV cost of the worst setup path at SS {cost:.2f} ps, "
+                              f"below {args.max_ocv_ps:.2f} ps")
+        limits.append(("OCV cost, worst setup path at SS (ps)", f"{cost:.2f}", f"< {args.max_ocv_ps:.2f}", passed))
+    return limits
+
+
+def report_lines(args, results, seconds, limits):
     lines = [f"Clock trees of {args.database}",
              f"Parasitics {args.spef}, functional constraints with the tree built, propagated clocks, "
              "one corner per session.",
@@ -531,10 +575,17 @@ def report_lines(args, results, seconds):
             if result["sram"]:
                 lines.append(f"{corner:<7}{clock:<6}{'both':<8}{result['flop']['count'] + result['sram']['count']:>6}"
                              f"{'':>8}{'':>8}{'':>8}{'':>8}{number(result['skew_all']):>8}")
+            if args.max_skew_ps is not None:
+                stats = flops_and_gates(result)
+                lines.append(f"{corner:<7}{clock:<6}{'+gates':<8}{stats['count']:>6}{'':>8}{stats['min']:>8.1f}"
+                             f"{'':>8}{stats['max']:>8.1f}{stats['skew']:>8.1f}")
     lines += ["", "Skew is max minus min arrival: on the flops row over the flops alone, on the both row over "
               "flops and SRAM clock pins together. Drive is the mean arrival at the inputs on the clock port's "
               "net, which the driving cell of the constraints and the port wire give. Mean_% is the mean "
               "against the clock period.", ""]
+    if args.max_skew_ps is not None:
+        lines += ["The +gates row spans the flops and the CLK pins of the clock gates together. The skew limit "
+                  "is judged on the flops row.", ""]
     for corner, figures in results.items():
         for clock in CLOCKS:
             stats = figures["clocks"][clock]["flop"]
@@ -605,6 +656,11 @@ def report_lines(args, results, seconds):
             lines.append(f"{corner} {check_name}: {path['startpoint']} to {path['endpoint']} ({path['group']}), "
                          f"shared pin {path['common'] or 'none'}")
     lines.append("")
+    if limits:
+        lines += ["Limits", "", f"{'limit':<44}{'figure':>10}{'bound':>10}  verdict"]
+        lines += [f"{text:<44}{figure:>10}{bound:>10}  {'ok' if passed else 'FAIL'}"
+                  for text, figure, bound, passed in limits]
+        lines.append("")
     lines += ["Sessions: " + ", ".join(f"{corner} {seconds[corner]:.0f} s" for corner in results), ""]
     for corner, figures in results.items():
         for check_name in ("setup", "hold"):
@@ -619,6 +675,13 @@ def main(check):
     parser.add_argument("--report", default=str(checklib.CHECKS / "clock_trees.txt"))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--max-clock-cells", type=int, metavar="N",
+                        help="fail above N buffers and inverters on clk")
+    parser.add_argument("--no-dummy-loads", action="store_true", help="fail on any dummy load on clk or pclk")
+    parser.add_argument("--max-skew-ps", type=float, metavar="X",
+                        help="fail above X ps of clk skew at SS over the flops, gated and ungated")
+    parser.add_argument("--max-ocv-ps", type=float, metavar="Y",
+                        help="fail unless the OCV cost of the worst setup path at SS is below Y ps")
     parser.add_argument("--session", choices=CORNERS, help=argparse.SUPPRESS)
     parser.add_argument("--figures", help=argparse.SUPPRESS)
     checklib.add_build_option(parser)
@@ -658,7 +721,8 @@ def main(check):
     results = complete
 
     # write the report and the summary
-    lines = report_lines(args, results, seconds)
+    limits = tree_limits(check, args, results)
+    lines = report_lines(args, results, seconds, limits)
     report.write_text("\n".join(lines) + "\n")
     check.say(f"report written to {report}")
     check.say(f"{'corner':<7}{'clock':<6}{'mean':>7}{'min':>7}{'max':>7}{'skew':>7}{'sram':>7}{'levels':>8}"
