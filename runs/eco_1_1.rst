@@ -73,17 +73,17 @@ the resynthesized netlist, so it sits behind the same clock gate (the
 transfer registers, the core copy and each queue slot) or on an ungated
 ``pclk`` leaf (shadow and read data).
 
-=======  ======  =====  ==============================================
-Chain    1.0     1.1    New flops
-=======  ======  =====  ==============================================
-5        635     640    ``cfg_conf_min[6:2]``
-6        638     640    ``cfg_conf_min[1:0]``
-11       635     636    ``cfg_conf_min[7]``
-12       635     636    ``queue_entry[2][16]``
-13       635     638    ``dsp_data[7]``, ``queue_entry[1][16]``, ``queue_entry[3][16]``
-15       112     136    every new ``pclk`` flop
-others   635-636 same
-=======  ======  =====  ==============================================
+=======  =======  =====  ==============================================
+Chain    1.0      1.1    New flops
+=======  =======  =====  ==============================================
+5        635      640    ``cfg_conf_min[6:2]``
+6        638      640    ``cfg_conf_min[1:0]``
+11       635      636    ``cfg_conf_min[7]``
+12       635      636    ``queue_entry[2][16]``
+13       635      638    ``dsp_data[7]``, ``queue_entry[1][16]``, ``queue_entry[3][16]``
+15       112      136    every new ``pclk`` flop
+others   635-636  same
+=======  =======  =====  ==============================================
 
 The siblings of the core copy lie on chains 5 and 6, which took seven of the
 eight flops up to the limit of 640. ``cfg_conf_min[7]`` therefore follows the
@@ -185,6 +185,54 @@ clock-gate enable ``u_sum._1968_/ENA``, a 1.0 path whose input buffer net
 took the new loads of the flag logic. In shift mode it is the new crossing
 from ``transfer_conf_min[7]`` to ``cfg_conf_min[7]``, bounded at one core
 period. Hold is unchanged within 0.3 ps.
+
+Clock slew
+----------
+
+Sign-off read the clock slew at TT as 53.8 ps at
+``u_regs.cfg_conf_min[6]_reg/CLK`` in 1.1, against 27.6 ps at
+``u_sequencer.next_min[12]_reg/CLK`` in 1.0. Both are within the 60 ps limit.
+The rise comes from the clock leaf that the ECO gave the core copy of
+CONF_MIN. All eight ``cfg_conf_min`` flops hang on the leaf of their sibling
+``cfg_width[6]``, the net ``clknet_2_3__leaf__27256_`` behind the core copy's
+clock gate ``u_regs._411_``, which no other new register joined. In 1.0 that
+net is short. Its driver ``clkbuf_2_3__f__27256_`` (BUFx12) stands at (103.5,
+31.6) um, and its seven flops and one dummy load within 8 um of it. The ECO
+placed each new cell at the mean place of what it connects to, which put the
+core copy at x = 140.7 to 143.6 um and y = 45.1 to 51.0 um, 59 um of Manhattan
+distance from the driver for ``cfg_conf_min[6]``. The leaf's routed wire
+therefore grew by 53 um, with the eight new clock pins at its far end. The
+driver's own output slew rose by only 7 ps, and the rest is the RC of the new
+branch. The old and the new wire of the net both run mostly on M2 and M3, as
+the net's segments in each ``6_final.def`` show.
+
+These figures come from one OpenROAD session for each final database, with the
+TT Liberty of the flow settings (``lib_typical``) and the SRAM views, the
+database's own ``6_final.spef``, and the build's functional constraints read
+with the tree built and clocks propagated. Slews are the largest of rise and
+fall (``slew_max``), the wire length is that of the net's routed wire in the
+database, and the capacitance is from ``report_net``:
+
+==============================================  ===================  ===================
+``clknet_2_3__leaf__27256_``                    1.0                  1.1
+==============================================  ===================  ===================
+loads                                           8 (7 flops and       16 (15 flops and
+                                                ``clkload447``)      ``clkload447``)
+routed wire                                     9.2 um               62.3 um
+capacitance, pins and wire                      7.3 fF               19.3 fF
+of it wire                                      1.4 fF               9.4 fF
+slew at the driver's output                     11.9 ps              18.9 ps
+slew at ``cfg_width[6:0]``                      12.3 to 12.8 ps      22.3 to 28.9 ps
+slew at ``cfg_conf_min[7:0]``                                        50.7 to 53.8 ps
+worst flop clock pin of the block               27.6 ps,             53.8 ps,
+                                                ``next_min[12]``     ``cfg_conf_min[6]``
+==============================================  ===================  ===================
+
+The 1.0 worst, ``u_sequencer.next_min[12]_reg/CLK``, sits on
+``clknet_1_1__leaf__30088_``, a leaf of 14 loads and 64.5 um of wire. In the
+same sessions the seven SRAM clock pins read 29.6 to 31.4 ps in both layouts.
+Sign-off's figure equals the flops' worst, so it does not count them. The 1.1
+flow is kept as released.
 
 Attempts that failed
 --------------------

@@ -29,7 +29,7 @@ u_sram_top_high         clknet_leaf_5_clk  323.3   190.7
 u_sram_top_left_high    delaynet_21_clk    324.5   192.3
 u_sram_top_left_low     delaynet_19_clk    317.7   195.8
 u_sram_top_low          clknet_leaf_3_clk  316.9   186.6
-u_sram_top_right_high   clknet_2_2_0_...   324.0   193.2
+u_sram_top_right_high   clknet_2_2_0\_...  324.0   193.2
 u_sram_top_right_low    net5058            325.7   195.1
 u_sram_winner           clknet_leaf_7_clk  329.2   200.6
 ======================  =================  ======  ======
