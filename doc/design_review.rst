@@ -9,7 +9,9 @@ findings. Rows R1 to R5 are further faults found afterwards by reading the
 plan. Rows L1 to L5 are faults found by a review of the signed-off layout and
 its hand-off views. Rows E1 to E5 are the findings of the same kind of
 review on the change of release 1.1, the low-confidence flag added as an ECO
-on the routed 1.0 layout. Every fix is part of *Mokolo-SGM specification* and
+on the routed 1.0 layout. Rows P1 to P7 are those of the review of release
+1.2, a new implementation of 1.1 that spends less power and area on the clock
+tree and the hold buffers. Every fix is part of *Mokolo-SGM specification* and
 *Mokolo-SGM interface*. A later change of the architecture gets the same
 review and adds its rows here.
 
@@ -322,3 +324,70 @@ the 1.1 configuration.
        their own in the 1.1 configuration. ``views/`` keeps the views of 1.0.
      - ``rebuilt`` of both sign-off runs (``views/`` for 1.0, ``views_1_1/``
        for 1.1)
+   * - P1
+     - At FF the staging paths need the SRAM clock about 45 ps ahead of their
+       flops (50 ps hold and 8 ps uncertainty, less about 19 ps of
+       clock-to-output and wire, plus OCV). A pin hung at a region's tap is
+       early by one leaf stage only, and 80 to 100 ps at SS breaks a 60 ps
+       skew target that counts the SRAM pins. With 1.1's offset of 27 ps the
+       hold buffers stay near 4,800.
+     - serious
+     - The SRAM clock pins get a branch of their own from the clock port, past
+       the trunk, taps, gates and leaves. The offset is derived at FF and
+       converted to SS (specification, SRAM clock schedule). The skew target
+       covers the flops only, gated and ungated. Clock cells stay out of the
+       threshold recovery.
+     - The clock-tree stage's SRAM report (``4_cts_sram_clocks.rpt``) and
+       hold misses by class before repair, recorded in the run record *Clock
+       plan of release 1.2*. ``hold_buffers.py`` and ``clock_trees.py`` with
+       the clock-plan limits on the final 1.2 database.
+   * - P2
+     - The flops that capture the 1,568 SRAM read bits are clocked the offset
+       after the macros. A buffer on each would be six times what the 1,500
+       target leaves.
+     - minor
+     - The derivation checks the read paths' hold at FF against the macros'
+       shortest derated clock-to-output (196 ps), which leaves them at least
+       60 ps at the largest offset. SRAM outputs are a class of their own in
+       the hold count.
+     - ``hold_buffers.py`` on the final 1.2 database, class SRAM outputs.
+   * - P3
+     - A grid, via or GDS change in a shared file leaves both netlists equal
+       while the 1.0 layout differs from the signed-off one, and 1.0 run
+       beside 1.2 at another thread count may place and route differently.
+     - serious
+     - 1.2 has its own setup, floorplan, power, clock and recovery files in
+       ``flow/mokolo_sgm_1_2/``, which its stages find through a source folder
+       of links. The floorplan and grid files of 1.2 read those of 1.0
+       unchanged. 1.0 and 1.1 build at 8 threads.
+     - The MD5 comparison of the netlists, SPEF and views of the 1.2 release
+       run against ``release_1_0`` and ``release_1_1``.
+   * - P4
+     - Removing about 4,900 cells raises the SLVT share by a factor of 1.12,
+       so a 1.1 share above 31.3% would break the 35% limit.
+     - minor
+     - The share is counted on the 1.2 cells, and the recovery moves SLVT
+       cells with slack to LVT. 1.1 has 4.6%.
+     - ``slvt_share.py`` on the final 1.2 netlist.
+   * - P5
+     - 18.0 under ``setup_slack_ns`` would ask for 18 ns of setup slack.
+     - minor
+     - The locked goal is 0.018 ns.
+     - ``signoff validate`` of the locked file, and the goals check of the 1.2
+       sign-off.
+   * - P6
+     - If ``power_mw`` counted the 56 mW assumption alone for the SRAMs, 1.1
+       would read 77.4 mW and the 97.0 mW goal would be met with no change.
+     - minor
+     - Sign-off's power check counts 21.8 mW from the SRAM views and the
+       56.0 mW assumption, so the goal leaves 19.2 mW to the standard cells.
+     - The power check of the 1.2 sign-off, split by group in the 1.2 run
+       record.
+   * - P7
+     - M8 and M9 are the SoC's and their feed points sit under its bump pads,
+       so a grid moved by the block would move the abstract's supply pins.
+     - minor
+     - The macro places, the grid, its M8 and M9 straps and the feed points
+       are kept exactly. The 1.2 power grid file reads that of 1.0.
+     - The 1.2 LEF's supply pins against 1.1's, and the IR-drop check of the
+       1.2 sign-off.

@@ -977,6 +977,167 @@ names the new transfer and core-copy flops, and it no longer allows
 views of ``views_1_1/``, and the check of 1.0 keeps comparing ``views/``.
 
 ``make signoff`` builds 1.0, then the ECO, and runs both sign-offs and the
-project's scripts on both databases. Release 1.1 is signed off when one such
-run gives SIGNOFF PASS for both configurations and the scripts pass on both
-databases.
+project's scripts on both databases, beside those of release 1.2. Release 1.1
+is signed off when one such run gives SIGNOFF PASS for its configuration and
+the scripts pass on its database.
+
+
+Release 1.2
+===========
+
+Release 1.2 implements the netlist of release 1.1 again, in the same outline
+and with the same pins, to spend less power and area on the clock tree and
+the hold buffers. The function, registers, constraints, bench and vectors are
+those of 1.1, and ID still reads 0x53474D02. The macro places, the power grid,
+its M8 and M9 straps and the feed points under the SoC's bump pads are those
+of 1.0 and 1.1, because M8 and M9 are the SoC's. Placement, the clock trees,
+the scan order and the routing are new.
+
+Build
+-----
+
+``flow/mokolo_sgm_1_2/`` holds the design files of 1.2: settings, floorplan,
+power grid, clock trees and threshold recovery. The floorplan and the grid
+are those of 1.0, which the 1.2 files read unchanged. ``make r12-final``
+makes a source folder ``build/mokolo_sgm_1_2/src`` of links to the patched
+1.1 copy, with a flow folder whose design files are those of 1.2, and runs
+the stages of the flow library there from the synthesized 1.1 netlist. No
+file that the 1.0 and 1.1 builds read changes. 1.0 and 1.1 build at 8
+threads, and 1.2 at ``R12_THREADS``, 8 as well. After the hold repair on the
+routed wires, a recovery stage moves cells to slower thresholds, and the final
+stage of 1.0 follows.
+
+Clock plan
+----------
+
+The sinks of ``clk`` are 9,542 flops and the 97 clock gates above 6,751 of
+them. The gates drive 3 to 256 flops each: the register-file fill groups
+have 256, the write groups 64, and the sequencer's staging and address
+groups spread over the die. 2,791 flops are ungated. ``pclk`` has 136 flops,
+43 of them behind one gate. The tree is built by a script that finds every
+sink by query, from the clock port's net and each gate's output net, and
+places each buffer at the centre of what it drives:
+
+=================  ============  ==========================================  ========
+Level              Cell          Drives                                      Count
+=================  ============  ==========================================  ========
+leaf               BUFx6f        up to 24 flops within 36 um                 478
+gate or group      ICGx1 to      a gate's leaves, or up to 6 leaves of       97 gates,
+                   ICGx8DC,      ungated flops within 50 um                  25 groups
+                   BUFx2 to
+                   BUFx12f
+tap                BUFx12f       up to 8 gates and groups within 120 um      17
+trunk              BUFx16f       up to 5 taps, at the middle of their box    4
+centre             BUFx16f       the trunk buffers                           1
+root               BUFx16f       the centre, 92 um away, and a repeater      1
+                                 every 100 um where it is farther
+=================  ============  ==========================================  ========
+
+Spans are width plus height of the cluster's bounding box. A leaf carries 24
+CLK pins of 0.46 fF and about 50 um of wire, about 20 fF, which a BUFx6f
+drives in about 35 ps at SS with a slew under 55 ps, inside the 60 ps limit at
+TT. Clusters are cut across the longer side of their box until they meet both
+bounds. A gate is sized for the load of its leaf net, taken as 1 fF a leaf
+and 0.17 fF a micron of wire: ICGx1 below 5 fF, ICGx3 below 10, ICGx5 below
+18, ICGx6p67DC below 26 and ICGx8DC above, so that each takes about 35 ps at
+SS. No dummy load is used. The clock nets are estimated with M5's wire values.
+A flop is six cells from the port: root, centre, trunk, tap, gate or group,
+and leaf.
+
+A gate's own stage, from its CLK pin to its flops, runs from about 25 ps for
+one small leaf to over 100 ps for a gate whose flops spread over the die, so
+at the taps the first clock their flops early and the second late. Each gate
+whose flops land more than 15 ps from the flops' mean is hung on the trunk,
+tap or group net within 60 um whose arrival, with the wire and the gate's own
+stage, meets the mean, at most two gates to a net. The gate keeps its flops
+and its function. Last, each gate and group is sized one step up where its
+flops are late by more than 10 ps and one step down where they are early, in
+two rounds. The leaves keep their size, because resizing a leaf moves its
+siblings too. The trials that led to this plan are in the run record *Clock
+plan of release 1.2*.
+
+The targets over the ``clk`` flops, gated and ungated, are at most 700
+buffers and inverters, no dummy loads, a skew of at most 60 ps at SS, and an
+OCV cost on the worst setup path at SS below 1.1's 34 ps. The clock gates'
+CLK pins are not counted in the skew, since each sits a gate stage and a leaf
+stage ahead of its flops. ``pclk`` gets a tree of the same kind, with one tap.
+
+SRAM clock schedule
+-------------------
+
+The SRAM clock pins hang on a branch of their own: a hub on the clock port's
+net beside the root, a start buffer for each SRAM beside the hub, repeaters
+every 100 um and a buffer beside the SRAM's clock pin, all BUFx16f. The
+branch skips the trunk, taps, gates and leaves, so the SRAMs are clocked
+ahead of the flops.
+
+The offset that the SRAM inputs need is set at FF, where the staging paths
+are shortest. A staging flop's data must reach the SRAM pin at least the
+SRAM's hold time (50 ps in its view) and the hold uncertainty (8 ps) after the
+SRAM's clock, less what the launching clock runs late against it:
+
+    offset_FF >= 50 + 8 - d_min + OCV
+
+The shortest staging path (clock-to-output of the flop and the wire) is about
+19 ps at FF. OCV is 5% of the two clock paths beyond the port, about 0.05 x
+(166 + 120) = 14 ps, so the offset must be about 53 ps at FF against the
+arrival of the staging flops, which the tree keeps near the flops' mean. At SS
+the clock cells take 1.8 times their FF delay on this tree (the mean arrival
+is 282 ps at SS and 166 ps at FF), so the same branch gives about 95 ps at SS.
+
+The write paths lose the offset at SS. With the SRAM setup time of 50 ps, the
+28 ps setup uncertainty and an offset of up to 170 ps (the winner SRAM),
+a staging path keeps 941 - 28 - 50 - 170 = 693 ps, against under 150 ps of
+flop and wire. The read paths gain the offset in setup and must hold at FF:
+the SRAM's data leaves 218 x 0.90 = 196 ps after its clock in the derated
+view, so the flops that capture the 1,568 read bits, clocked the offset later,
+keep at least 196 - 8 - 10 - 14 = 164 ps less the offset of hold. With any
+offset up to 104 ps at FF, no read path needs a hold buffer, and SRAM
+outputs are a class of their own in the hold count.
+
+The SRAMs of the side columns' low pair stand farthest from the clock port,
+about 290 um away, and their branch takes as long as the flops' trunk. They
+are clocked about 25 and 35 ps ahead of the flops' mean at FF, against 44 to
+65 ps for the other four and 104 ps for the winner SRAM beside the port, so
+their inputs keep needing hold cells.
+
+Hold
+----
+
+Hold buffers are counted by class on the final database by
+``scripts/hold_buffers.py``: SRAM inputs, SRAM outputs, scan, flop to flop
+and ports. Each class is first fixed at its cause: the SRAM inputs by the
+offset above, SRAM outputs by the derivation above, scan by ordering each
+chain along the tree (section Clocks and scan), and flop to flop by the skew
+target. What remains is repaired after the tree with a 10 ps margin and may
+use the kit's HB delay cells, each of which does the work of several BUFx2.
+The target is at most 1,500 hold buffers.
+
+Threshold recovery
+------------------
+
+After the hold repair on the routed wires, the recovery stage times the
+extracted wires and moves every logic cell whose output has more than 60 ps
+of setup slack at SS one step to a slower threshold (LVT to RVT, SLVT to
+LVT), in up to three rounds. It takes a move back where the path falls below
+the setup slack it had before. Flops, clock gates, the clock tree's cells and
+the hold cells keep their threshold. The swaps keep every footprint and pin,
+so the routes stay as they are. Leakage is small at TT, so the stage saves
+more at SS, where it is about seven times larger.
+
+Sign-off
+--------
+
+Release 1.2 has a sign-off configuration of its own with the locked limits,
+the locked goals of 1.2 (power at most 97.0 mW at the workload at TT,
+standard-cell area at most 7,200 um2, setup at SS at least +0.018 ns), the
+crossing list and allowances of 1.1, and a frozen table that starts from the
+final 1.1 database and keeps the ports, pins, pin order and outline. Its
+design and synthesized netlist are those of the patched 1.1 copy, and its
+``rebuilt`` check compares the views in ``views_1_2/``.
+
+``make signoff`` builds the three releases and runs their sign-offs with
+``--record`` in one invocation, two jobs side by side: 1.0 and then its ECO,
+1.1, beside 1.2. The 1.2 sign-off waits for the 1.1 layout, which its frozen
+table reads. ``make signoff-scripts-1-2`` runs the project's scripts on the
+1.2 database, with the clock-plan limits and the hold-buffer target.

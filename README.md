@@ -115,9 +115,11 @@ Open, each named in the run records:
 - The left path has no placement region (review row DR10).
 - Four mutant survivors in each release (7, 10, 96 and 98) change nothing at
   the ports (`tb/README.rst`). The default draw put no mutant in the 1.1
-  logic; 93 mutants of it, made in a scratch copy outside the repository,
-  were all caught, three of them by one bench run each (`tb/README.rst`,
-  Release 1.1).
+  logic. Draws with `--seed` 1 to 22 put 15 in its CONF_MIN registers. The
+  bench caught 14, and the survivor (seed 22, mutant 17) changes nothing at
+  the ports. None fell in the flag comparison or `dsp_data[7]`
+  (`tb/README.rst`, section Mutants of release 1.1). The survivors of those
+  draws in the 1.0 logic have no new test yet.
 - The ECO copies the resynthesized logic of each changed register and output,
   167 gates where the plan expected about 120, and leaves eight 1.0 cells
   driving nothing: five tie cells of bits that were constant in 1.0 and three
