@@ -35,3 +35,40 @@ if {[info exists stage] && $stage eq "route" && [info commands repair_timing] ne
         repair_timing_with_vt_swap {*}$args
     }
 }
+
+# detailed routing of the hold repair
+# After 71 hold cells on the routed 1.2 wires, the router's incremental run stopped with
+# DRT-1231 (a pin without an access point) at u_path_top_right.u_rf.entry[33]_reg/SI.
+# Each time, the wires of every net on the register named are removed too and the route
+# runs again. Once was enough, and the route ended with no violation.
+if {[info exists stage] && $stage eq "route hold" && [info commands detailed_route] ne ""} {
+    rename detailed_route detailed_route_once
+    proc detailed_route {args} {
+        set block [ord::get_db_block]
+        for {set attempt 1} {$attempt <= 10} {incr attempt} {
+            utl::teeStringBegin
+            set failed [catch {detailed_route_once {*}$args} message]
+            set text [utl::teeStringEnd]
+            if {!$failed} {
+                return
+            }
+            if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> name pin]} {
+                error $message
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "no instance $name, which DRT-1231 names"
+            }
+            set nets {}
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend nets [$net getName]
+                }
+            }
+            puts "route hold: $name/$pin has no access point, routing again without the wires of [join $nets {, }]"
+        }
+        error "detailed route still stops with DRT-1231 after 10 attempts"
+    }
+}
