@@ -24,7 +24,11 @@ read_constraints $flow_sdc
 # Every logic cell whose output has more setup slack at SS than the margin moves one
 # step to a slower threshold: LVT to RVT and SLVT to LVT. Flops, clock gates, the
 # clock tree's buffers and the hold cells keep theirs, since the tree was balanced
-# with them and hold was met with them.
+# with them and hold was met with them. The cells on either side must have that margin
+# too: a slower twin loads its input nets a little more, and its slower output slew
+# reaches the next cell's output, where the timer keeps the worst slew of all its
+# inputs. Judged on its own output only, the first run lost 1.5 ps on the worst path,
+# which no moved cell was on.
 set recovery_margin_ps 60.0
 set recovery_rounds 3
 set db [ord::get_db]
@@ -51,6 +55,57 @@ proc output_slack {inst} {
         }
     }
     return $worst
+}
+
+proc input_driver_slack {inst} {
+    set worst 1e9
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                set name [string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+                set slack [get_property [sta::find_pin $name] slack_max]
+                if {$slack ne "" && $slack < $worst} {
+                    set worst $slack
+                }
+            }
+        }
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                set slack [get_property [sta::find_pin [$port getName]] slack_max]
+                if {$slack ne "" && $slack < $worst} {
+                    set worst $slack
+                }
+            }
+        }
+    }
+    return $worst
+}
+
+proc load_slack {inst} {
+    set worst 1e9
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {![$pin isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                set slack [output_slack [$load getInst]]
+                if {$slack < $worst} {
+                    set worst $slack
+                }
+            }
+        }
+    }
+    return $worst
+}
+
+proc neighbour_slack {inst} {
+    return [expr {min([input_driver_slack $inst], [load_slack $inst])}]
 }
 
 # the buffers, inverters and gates of both clock trees, down to the registers and SRAMs
@@ -101,7 +156,8 @@ set swapped {}
 for {set round 1} {$round <= $recovery_rounds} {incr round} {
     set moves 0
     foreach inst [$block getInsts] {
-        if {[recoverable $inst] && [output_slack $inst] > $recovery_margin_ps} {
+        if {[recoverable $inst] && [output_slack $inst] > $recovery_margin_ps &&
+            [neighbour_slack $inst] > $recovery_margin_ps} {
             set from [[$inst getMaster] getName]
             $inst swapMaster [$db findMaster [slower_twin $from]]
             dict lappend swapped [$inst getName] $from
@@ -113,7 +169,7 @@ for {set round 1} {$round <= $recovery_rounds} {incr round} {
     if {$setup < $setup_before - 1.0} {
         dict for {name history} $swapped {
             set inst [$block findInst $name]
-            if {[output_slack $inst] < $setup_before} {
+            if {[output_slack $inst] < $setup_before || [neighbour_slack $inst] < $setup_before} {
                 $inst swapMaster [$db findMaster [lindex $history end]]
                 set history [lrange $history 0 end-1]
                 if {[llength $history]} {
