@@ -172,7 +172,7 @@ R12_HOLD_LIMIT  := --max 1500
 
 signoff-scripts-1-2: $(R12)/3_place.png $(R12)/6_final.odb $(R12)/6_final.png $(R12)/6_final_clock.png r12-views
 	$(PYTHON) scripts/check_floorplan.py --build $(R12)
-	$(PYTHON) scripts/check_floorplan.py --build $(R12) --scan-only $(R12)/6_final.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(R12) --scan-only $(R12)/6_final.odb --chains $(R12)/4_cts_scan_chains.tsv
 	$(PYTHON) scripts/rf_report.py --build $(R12)
 	$(PYTHON) scripts/slvt_share.py --build $(R12)
 	$(PYTHON) scripts/loop_depth.py --build $(R12)

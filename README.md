@@ -154,18 +154,19 @@ The project needs these installed tools, used in place:
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests and `signoff --only lock,design,bench,mutants,coverage` of 1.0 and of the patched 1.1 copy, beside the 1.0 flow through placement with its checks, `signoff --early` and the floorplan check |
+| `make ci` | the test command: model tests and `signoff --only lock,design,bench,mutants,coverage` of 1.0 and of the patched 1.1 copy, beside the 1.2 flow through placement with its checks, `signoff --early` and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one 1.0 stage each, restarting from the saved database of the stage before |
 | `make views` | GDS, LEF, late and early Liberty of each mode at SS and FF, netlist, SPEF, the SDC of each mode and the scan chain order of 1.0 |
 | `make eco-final`, `make eco-views` | release 1.1 from the routed 1.0 database, and its views |
+| `make r12-place`, `r12-cts`, `r12-route`, `r12-final`, `r12-views` | release 1.2 from the synthesized 1.1 netlist, stage by stage, and its views |
 | `make eco-vectors` | regenerate the 1.1 bench vectors in `tests/cases_1_1` from the patched model |
-| `make signoff` | 1.0 and 1.1 to GDS and views, the project's scripts on both final databases, then both `signoff` runs, recorded in `runs/signoff.csv` |
+| `make signoff` | 1.0, 1.1 and 1.2 to GDS and views, the project's scripts on each final database, then the three `signoff` runs with `--record`, in one invocation |
 | `python3 model/scenes.py` | regenerate the 1.0 bench vectors in `tests/cases` |
 
 `.ci/run` installs what CI needs and calls `make ci`. A stage is redone only
-when the content of its inputs changes. `build/` is not committed; `views/`
-and `views_1_1/` hold committed copies of each release's abstract and timing
-models.
+when the content of its inputs changes. `build/` is not committed; `views/`,
+`views_1_1/` and `views_1_2/` hold committed copies of each release's abstract
+and timing models.
 
 ## Documents
 
