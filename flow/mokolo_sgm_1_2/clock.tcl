@@ -87,13 +87,15 @@ proc centre_of {points} {
 }
 
 # Place a clock buffer at a point and move the given input pins onto its output net.
+# The net takes the buffer's name with _net added, because Verilog refuses an instance
+# and a net of one name in a module, and the written netlist would not compile.
 proc add_clock_buffer {name master_name x y loads} {
     global block db
     set master [$db findMaster $master_name]
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     foreach load $loads {
