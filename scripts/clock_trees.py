@@ -216,7 +216,7 @@ def parse_paths(text):
             elif description == "data arrival time":
                 section = "between" if section in ("launch", "data") else section
             elif description == "input external delay" and section == "launch":
-                path["reference"] = True
+                path["reference"] = "launch"
                 section = "data"
             elif description == "clock reconvergence pessimism":
                 path["crpr"] = float(value.group(1))
@@ -224,7 +224,7 @@ def parse_paths(text):
                 path["slack"] = float(value.group(2))
             elif description in ("clock uncertainty", "data required time") or description.startswith(("library", "output external")):
                 if description == "output external delay":
-                    path["reference"] = True
+                    path["reference"] = "capture"
                 if section == "capture":
                     section = "required"
             elif pin and section in ("launch", "capture"):
@@ -270,7 +270,11 @@ def worst_path(check, design, side, clocks_of):
     path["derated"] = pin_arrivals(design, path["pins"])
 
     # hold the parse to the timer's own arrivals
+    # The timer takes an output delay's reference pin on the path's own side, late for
+    # setup and early for hold, where a capture flop would be taken on the other.
     launch_side, capture_side = ("late", "early") if side == "max" else ("early", "late")
+    if path.get("reference") == "capture":
+        capture_side = launch_side
     launch_at = dict(path["launch"])
     capture_at = dict(path["capture"])
     launch_error = path["derated"][path["launch_pin"]][launch_side] - (launch_at[path["launch_pin"]] - path["launch_edge"])
@@ -531,7 +535,7 @@ def tree_limits(check, args, results):
     # is a gate and leaf stage ahead of its flops by design, so the +gates row is shown
     # but not judged.
     if args.max_skew_ps is not None:
-        skew = results["SS"]["clocks"]["clk"]["flop"]["skew"]
+        skew = results["SS"]["clocks"]["clk"]["skew_flops"]
         passed = check.expect(skew <= args.max_skew_ps,
                               f"clk skew at SS over the flops, gated and ungated, {skew:.1f} ps, "
                               f"at most {args.max_skew_ps:.1f} ps")
@@ -642,7 +646,8 @@ def report_lines(args, results, seconds, limits):
                          f"{path['cost']:>10.2f}{path['crpr']:>7.2f}{path['common_cost']:>13.2f}"
                          f"{number(path['common_delay']):>8}")
     lines += ["", "Launch and capture are the clock delays beyond the last pin that the two clock paths share, "
-              "timed with the 5% derates (setup: launch late, capture early; hold: the other way round). The "
+              "timed with the 5% derates (setup: launch late, capture early; hold: the other way round; the "
+              "reference pin of an output delay on the launch's side). The "
               "_bare columns are the same delays on the same side without derates. Ocv_cost is what the "
               "derates take from the slack beyond the shared pin. The timer derates the whole clock paths and "
               "gives back the late-early spread at the shared pin as the crpr credit. Common_cost is the "
