@@ -117,9 +117,12 @@ command = "python3 scripts/hold_buffers.py --build build/mokolo_sgm_1_2 --max 15
 says = "FAIL: total hold buffers"
 needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef", "build/mokolo_sgm_1_2/6_final.odb", "build/mokolo_sgm_1_2/6_final.spef"]
 
+# The skew limit is left out here, since the 1.2 layout misses it (signoff/pending, row
+# clock_trees_1_2) and the command must pass without the fault. That miss shows the
+# limit failing on the 1.2 layout itself.
 [[fault]]
 name = "layout_1_1_as_1_2_clock_trees"
 build = "tclsh tests/faults/layout_1_1_as_1_2.tcl"
-command = "python3 scripts/clock_trees.py --build build/mokolo_sgm_1_2 --max-clock-cells 700 --no-dummy-loads --max-skew-ps 60 --max-ocv-ps 34"
+command = "python3 scripts/clock_trees.py --build build/mokolo_sgm_1_2 --max-clock-cells 700 --no-dummy-loads --max-ocv-ps 34"
 says = "FAIL: clk buffers and inverters"
 needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef", "build/mokolo_sgm_1_2/6_final.odb", "build/mokolo_sgm_1_2/6_final.spef"]

@@ -1,5 +1,5 @@
 # deliberate test bug: the release 1.2 build holds the final layout and parasitics of release 1.1, with its stock clock tree and hold repair
-# expected failure: on the 1.2 build, python3 scripts/hold_buffers.py --max 1500 counts 1.1's hold buffers, and python3 scripts/clock_trees.py with the clock plan's limits finds 1.1's buffers, dummy loads, skew and OCV cost
+# expected failure: on the 1.2 build, python3 scripts/hold_buffers.py --max 1500 counts 1.1's hold buffers, and python3 scripts/clock_trees.py with the clock plan's limits on buffers, dummy loads and OCV cost finds 1.1's
 
 set source build/mokolo_sgm_1_1
 set target build/mokolo_sgm_1_2
