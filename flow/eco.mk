@@ -21,7 +21,7 @@ PATCH_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$
                  $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                  $(KIT_LIBRARIES)/fakeram7_256x256.lib $(KIT_LIBRARIES)/fakeram7_256x32.lib
 
-.PHONY: eco-sources eco-vectors eco-synth eco-patch eco eco-final eco-views
+.PHONY: eco-sources eco-vectors mutant-vectors eco-synth eco-patch eco eco-final eco-views
 
 eco-sources: $(ECO)/sources.stamp
 eco-synth: $(ECO)/1_synth.v
@@ -50,6 +50,10 @@ $(ECO)/sources.stamp: FORCE
 # bench vectors of the 1.1 cases, written by the patched model
 eco-vectors: eco-sources
 	$(PYTHON) $(ECO_SOURCE)/model/scenes.py --release 1.1 --out tests/cases_1_1
+
+# bench vectors of the cases that catch mutant survivors, written by the patched model
+mutant-vectors: eco-sources
+	$(PYTHON) tests/mutant_cases.py --model $(ECO_SOURCE)/model --out tests/cases_mutants
 
 # the patched RTL through the unchanged synthesis script
 $(ECO)/synth.stamp: $(ECO)/sources.stamp FORCE

@@ -100,6 +100,18 @@ module = "sgm_sum"
 text = ["if (!not_above_sum(after_value, but_first))"]
 reason = "the arm runs only when the best sum is lane 7 of the previous chunk, where after_value holds the no-value code 1023; a sum of four 8-bit path costs is at most 1020, so but_first is always below it and the else arm is never taken"
 
+# runs that catch mutant survivors of release 1.1 (testbench README, section Mutants of release 1.1)
+# The design's bench already has the twelve runs that sign-off allows, so these go in an extra
+# bench on the same testbench, which counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top = "mokolo_sgm_tb"
+files = ["build/mokolo_sgm_1_1/src/tb/mokolo_sgm_tb.sv"]
+plusargs = [
+    "+test=small +cases=tests/cases_mutants",
+    "+test=conf_min_switch +cases_1_1=tests/cases_mutants",
+    "+test=apb_reset +period_ns=0.95",
+]
+
 # the ECO on the routed 1.0 database
 [frozen]
 start = "build/mokolo_sgm/6_final.odb"
