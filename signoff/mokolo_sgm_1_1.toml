@@ -108,6 +108,7 @@ top = "mokolo_sgm_tb"
 files = ["build/mokolo_sgm_1_1/src/tb/mokolo_sgm_tb.sv"]
 plusargs = [
     "+test=small +cases=tests/cases_mutants",
+    "+test=backpressure +cases=tests/cases_mutants +seed=4",
     "+test=conf_min_switch +cases_1_1=tests/cases_mutants",
     "+test=apb_reset +period_ns=0.95",
 ]
