@@ -100,7 +100,7 @@ module = "sgm_sum"
 text = ["if (!not_above_sum(after_value, but_first))"]
 reason = "the arm runs only when the best sum is lane 7 of the previous chunk, where after_value holds the no-value code 1023; a sum of four 8-bit path costs is at most 1020, so but_first is always below it and the else arm is never taken"
 
-# runs that catch mutant survivors of release 1.1 (testbench README, section Mutants of release 1.1)
+# runs that catch mutant survivors of release 1.1 (Mokolo-SGM testbench, section Mutants of release 1.1)
 # The design's bench already has the twelve runs that sign-off allows, so these go in an extra
 # bench on the same testbench, which counts for coverage and mutants but not at a release.
 [[extra_bench]]
