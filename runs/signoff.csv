@@ -33,3 +33,20 @@ mokolo_sgm_1_1,setup_slack_ns,0.018006
 mokolo_sgm_1_1,synth_cells,36374
 mokolo_sgm_1_1,timed_endpoints,42304
 mokolo_sgm_1_1,wire_length_um,386743
+mokolo_sgm_1_2,bench_cycles,16690
+mokolo_sgm_1_2,bench_cycles_per_pixel,8
+mokolo_sgm_1_2,bench_workload_from_ns,206.6
+mokolo_sgm_1_2,bench_workload_to_ns,15623
+mokolo_sgm_1_2,cell_area_um2,6967.24
+mokolo_sgm_1_2,core_area_um2,44498.2
+mokolo_sgm_1_2,die_area_um2,45419.6
+mokolo_sgm_1_2,excepted_endpoints,208
+mokolo_sgm_1_2,exceptions,14
+mokolo_sgm_1_2,hold_slack_ns,0.00503
+mokolo_sgm_1_2,max_delays_ns,0.941
+mokolo_sgm_1_2,period_ns,0.941
+mokolo_sgm_1_2,power_mw,95.8066
+mokolo_sgm_1_2,setup_slack_ns,0.023708
+mokolo_sgm_1_2,synth_cells,36374
+mokolo_sgm_1_2,timed_endpoints,42304
+mokolo_sgm_1_2,wire_length_um,377938
