@@ -10,13 +10,153 @@ to place, connect, time and start the block. The ports, streams and
 registers are specified in *Mokolo-SGM interface*, and the function, timing
 targets and floorplan in *Mokolo-SGM specification*.
 
-Release 1.1 is the current release. It adds a low-confidence flag to each
-result, and it is made as a functional ECO on the routed layout of release
-1.0, so the block keeps the outline, pins and placement that you integrate
-for 1.0. Section Release 1.1 gives what changes for the SoC and the figures of
-1.1. The other sections give the figures of release 1.0, from the run
+Release 1.2 is the release for production. It has the function of release
+1.1, which adds a low-confidence flag to each result, implemented again in
+the same outline with the same pins and supply pins, and with a new clock
+tree, placement and routing that spend less power and area. Release 1.1 was
+made as a functional ECO on the routed layout of release 1.0. Sections
+Release 1.2 and Release 1.1 give what changes for the SoC with each. The
+other sections give the figures of release 1.0, from the run
 ``release_1_0``, the sign-off of a clean rebuild of release 1.0, unless
 another run is named. Its record is kept with the other run records.
+
+Release 1.2
+===========
+
+What changes
+------------
+
+Release 1.2 has the registers, results and ID of 1.1 (ID reads 0x53474D02),
+so software and the SoC's logic see no difference. What changes is the
+timing that the SoC integrates against:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``clk`` latency at SS, mean over the flops, and skew
+     - 372.8 ps, 87.1 ps
+     - 268.4 ps, 67.5 ps
+   * - ``clk`` latency at FF, mean over the flops, and skew
+     - 219.5 ps, 55.8 ps
+     - 164.3 ps, 49.0 ps
+   * - ``pclk`` latency at SS, mean over the flops, and skew
+     - 138.9 ps, 20.3 ps
+     - 106.5 ps, 17.2 ps
+   * - ``pclk`` latency at FF, mean over the flops, and skew
+     - 78.2 ps, 12.3 ps
+     - 60.5 ps, 8.3 ps
+   * - SRAM clock pins at SS, min, mean and max
+     - 303 to 330 ps in 1.0 (estimates)
+     - 116.1, 172.3 and 201.4 ps (estimates)
+   * - Committed abstract and timing models
+     - ``views_1_1/``
+     - ``views_1_2/``
+   * - Other views (GDS, netlist, SPEF, SDC, scan chains)
+     - ``build/mokolo_sgm_1_1/views/``
+     - ``build/mokolo_sgm_1_2/views/``
+   * - Scan chain order
+     - that of 1.1
+     - new, along the 1.2 tree, 635 to 640 flops on each ``clk`` chain and
+       136 on chain 15
+
+The latencies come from ``clock_trees.py`` on the final 1.2 database. Balance
+the SoC's tree to the 1.2 means when you integrate 1.2, because the ``clk``
+mean is about 104 ps shorter at SS than that of 1.1. The port budgets still
+count from the mean arrival at the block's registers, so they keep their
+values, but the models of ``views_1_2/`` give the arcs against the new
+latency. Read them in place of the 1.1 models. Take the scan order from
+``mokolo_sgm_scan_chains.tsv`` of the 1.2 views, since the flops sit in other
+places along each chain.
+
+The SRAMs are clocked ahead of the flops on a branch of their own, about 53
+ps at FF on the mean. That stays inside the block, and the SoC does not see
+it.
+
+What stays
+----------
+
+These stay as they are for 1.1 and 1.0:
+
+* the die, the core and the outline, and the LEF, which is byte-identical to
+  that of 1.1, supply pins included,
+* every pin's name, layer and position, and the port order of the module,
+* the port budgets, the drivers and loads that they assume, and the
+  uncertainty (section Port timing),
+* the registers and their reset values, the clocks and resets, with no new
+  clock and no constraint of the SoC's between ``clk`` and ``pclk``,
+* 16 scan chains, 15 on ``clk`` and chain 15 on ``pclk``, shifted at 10 ns,
+* the macro places, the power grid, its M8 and M9 straps and the feed points
+  under the SoC's bump pads.
+
+The 1.2 sign-off holds the ports, pins, pin order and outline to the final
+1.1 database (its ``frozen`` check), and it includes the limits of 1.0 and
+1.1 and the goals of 1.2.
+
+Figures of release 1.2
+----------------------
+
+The run ``release_1_2`` built and signed off the 1.2 database
+(``runs/release_1_2.rst``). The last column gives the figure of 1.1 from
+``release_1_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 14 22
+
+   * - Figure
+     - Release 1.2
+     - Run
+     - Release 1.1
+   * - Standard cells in the final netlist
+     - 39,711
+     - ``release_1_2``
+     - 45,809
+   * - Standard-cell area
+     - 6,967.2 um2
+     - ``release_1_2``
+     - 7,548.75 um2
+   * - Flops on ``clk``, on ``pclk``
+     - 9,542, 136
+     - ``release_1_2``
+     - 9,542, 136
+   * - Port skew of ``clk`` at SS
+     - 35.5 ps
+     - ``release_1_2``
+     - 33.0 ps
+   * - Largest difference of the timing models from flat timing, SS and FF
+     - 4.32 ps, 2.01 ps
+     - ``release_1_2``
+     - 2.63 ps, 1.50 ps
+   * - ``scan_en`` window on ``clk``, earliest (FF) and latest (SS)
+     - 31.7 ps before, 7.07 ns after
+     - ``release_1_2``
+     - 80.1 ps before, 6.70 ns after
+   * - ``scan_en`` window on ``pclk``, earliest (FF) and latest (SS)
+     - 34.0 ps before, 9.17 ns after
+     - ``release_1_2``
+     - 6.3 ps before, 9.51 ns after
+   * - Power at the workload, TT, and of it the SRAMs
+     - 95.8 mW, 77.8 mW
+     - ``release_1_2``
+     - 99.2 mW, 77.8 mW
+   * - Static IR drop on ``VDD`` and ``VSS``
+     - 1.69%, 1.60%
+     - ``release_1_2``
+     - 1.70%, 1.61%
+   * - Worst hold slack at FF inside the block
+     - 5.0 ps
+     - ``release_1_2``
+     - 3.2 ps
+
+The power check counts the SRAMs as for 1.0 and 1.1 (section Power), so the
+3.4 mW saved is all in the standard cells: 2.9 mW in the clock tree, 0.5 mW
+in the combinational cells. The ``clk`` skew of 67.5 ps at SS misses the
+60 ps target of 1.2 and stays inside the block. The port skew, which the
+SoC's budgets rest on, is 35.5 ps against the 47.05 ps limit.
 
 Release 1.1
 ===========

@@ -1007,6 +1007,15 @@ threads, and 1.2 at ``R12_THREADS``, 8 as well. After the hold repair on the
 routed wires, a recovery stage moves cells to slower thresholds, and the final
 stage of 1.0 follows.
 
+Two settings of 1.2 differ from 1.0 in the stages that it shares. The route
+stage repairs setup on the global routes to a margin of 10 ps instead of 0,
+because the goal of 1.2 asks for 18 ps of setup slack at SS after sign-off and
+should not rest on the 20 to 45 ps that detailed routing gave back in 1.0.
+The hold repair on the routed wires routes its changed nets again, and where
+the router stops with DRT-1231 (a pin with no access point), the wires of
+every net on the register that it names are removed and the route runs
+again.
+
 Clock plan
 ----------
 
@@ -1096,10 +1105,12 @@ offset up to 104 ps at FF, no read path needs a hold buffer, and SRAM
 outputs are a class of their own in the hold count.
 
 The SRAMs of the side columns' low pair stand farthest from the clock port,
-about 290 um away, and their branch takes as long as the flops' trunk. They
-are clocked about 25 and 35 ps ahead of the flops' mean at FF, against 44 to
-65 ps for the other four and 104 ps for the winner SRAM beside the port, so
-their inputs keep needing hold cells.
+about 290 um away, and their branch takes as long as the flops' trunk. At
+the clock-tree stage, on placement wires, they are clocked about 25 and 35 ps
+ahead of the flops' mean at FF, against 44 to 65 ps for the other four and
+104 ps for the winner SRAM beside the port, so their inputs keep needing hold
+cells. On the routed tree of run ``release_1_2`` the seven SRAMs are clocked
+32 to 94 ps ahead of the flops' mean at FF, 53 ps on their mean.
 
 Hold
 ----
@@ -1117,13 +1128,18 @@ Threshold recovery
 ------------------
 
 After the hold repair on the routed wires, the recovery stage times the
-extracted wires and moves every logic cell whose output has more than 60 ps
-of setup slack at SS one step to a slower threshold (LVT to RVT, SLVT to
-LVT), in up to three rounds. It takes a move back where the path falls below
-the setup slack it had before. Flops, clock gates, the clock tree's cells and
+extracted wires and moves a logic cell one step to a slower threshold (LVT to
+RVT, SLVT to LVT) when its output, the drivers of its inputs and the outputs
+of the cells it drives all have more than 60 ps of setup slack at SS, in up to
+three rounds. The neighbours count because a slower twin loads its input nets
+a little more and slows the output slew of the cells it drives. It takes a
+move back where one of these slacks falls below the setup slack that the
+design had before, and stops if setup falls by more than 1 ps. Flops, clock gates, the clock tree's cells and
 the hold cells keep their threshold. The swaps keep every footprint and pin,
 so the routes stay as they are. Leakage is small at TT, so the stage saves
-more at SS, where it is about seven times larger.
+more at SS, where it is about seven times larger. Cells are not downsized,
+because a smaller drive changes the footprint and its nets would have to be
+routed again.
 
 Sign-off
 --------

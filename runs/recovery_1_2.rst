@@ -44,8 +44,7 @@ Clock tree cells (657 found from the ``clk`` and ``pclk`` ports through
 buffers, inverters, HB cells and clock gates), flops, clock gates and hold
 cells keep their threshold.
 
-Result on the same database (scratch run of the stage at commit 0722ebf,
-which the release run repeats)::
+Result on the same database (a scratch run of the stage at commit 0722ebf)::
 
    recovery: round 1: 3109 cells moved, 0 taken back, setup 32.1 ps at SS
    recovery: round 2: 1461 cells moved, 0 taken back, setup 32.1 ps at SS
@@ -60,27 +59,58 @@ SLVT to RVT            1,461       1 and 2
 SLVT to LVT            47          1
 =====================  ==========  ==========
 
-Power by group, SS, default activity, mW:
+Power by group on that database, SS, default activity, mW, before and after
+the stage:
 
-==============  ========  =========  ========  ========
-Group           Internal  Switching  Leakage   Total
-==============  ========  =========  ========  ========
-Combinational   12.0      10.7       0.120     22.8
-  after         11.4      10.7       0.040     22.2
-Sequential      9.75      3.31       0.261     13.3
-  after         9.77      3.31       0.261     13.3
-Clock           0.97      1.19       0.023     2.18
-  after         unchanged
-Macro           20.1      0         0.902     21.0
-  after         unchanged
-Total           42.8      15.2       1.31      59.3
-  after         42.3      15.2       1.23      58.7
-==============  ========  =========  ========  ========
+==============  ===========  ===========  =============  ===========
+Group           Internal     Switching    Leakage        Total
+==============  ===========  ===========  =============  ===========
+Combinational   12.0, 11.4   10.7, 10.7   0.120, 0.040   22.8, 22.2
+Sequential      9.75, 9.77   3.31, 3.31   0.261, 0.261   13.3, 13.3
+Clock           0.97, 0.97   1.19, 1.19   0.023, 0.023   2.18, 2.18
+Macro           20.1, 20.1   0, 0         0.902, 0.902   21.0, 21.0
+Total           42.8, 42.3   15.2, 15.2   1.31, 1.23     59.3, 58.7
+==============  ===========  ===========  =============  ===========
 
 Setup at SS went from +32.0 to +32.1 ps and hold at FF stayed at +4.5 ps.
+
+In the release run
+------------------
+
+The tree nets were renamed after this (84b8ce8), which changed the routing,
+so run ``release_1_2`` recovered another routed database::
+
+   recovery: before: setup 23.7 ps at SS, hold 5.0 ps at FF
+   recovery: round 1: 3111 cells moved, 0 taken back, setup 23.7 ps at SS
+   recovery: round 2: 1491 cells moved, 0 taken back, setup 23.7 ps at SS
+   recovery: round 3: 0 cells moved, 0 taken back, setup 23.7 ps at SS
+
+=====================  ==========  ==========
+Move, first to last    Cells       Rounds
+=====================  ==========  ==========
+LVT to RVT             1,589       1
+SLVT to RVT            1,491       1 and 2
+SLVT to LVT            31          1
+=====================  ==========  ==========
+
+==============  ===========  ===========  =============  ===========
+Group           Internal     Switching    Leakage        Total
+==============  ===========  ===========  =============  ===========
+Combinational   12.0, 11.4   10.7, 10.7   0.120, 0.039   22.8, 22.2
+Sequential      9.80, 9.82   3.31, 3.31   0.261, 0.261   13.4, 13.4
+Clock           1.00, 1.00   1.79, 1.79   0.023, 0.023   2.81, 2.81
+Macro           20.1, 20.1   0, 0         0.902, 0.902   21.0, 21.0
+Total           42.9, 42.3   15.8, 15.8   1.31, 1.23     60.0, 59.4
+==============  ===========  ===========  =============  ===========
+
+Setup and hold did not move, and the final netlist keeps 18 SLVT cells of
+39,711 (``slvt_share.py``). Sign-off's power at TT on the workload, after the
+stage, is 95.81 mW, of it 6.19 mW combinational (*Release 1.2*, the run
+record).
 Combinational leakage at SS fell by two thirds, and combinational internal
 power by 0.6 mW. At TT, where leakage is about a seventh of that at SS, the stage
-saves well under 1 mW of the workload power.
+should save well under 1 mW of the workload power. That is an estimate,
+since no sign-off was run on the database before the stage.
 
 Not done
 --------

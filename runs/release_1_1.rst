@@ -154,3 +154,20 @@ Release 1.1 is signed off: SIGNOFF PASS with ``--record`` at 73b4136 and
 with ``--release`` at 2b828aa, on the layout built at 551dbe9.
 Release 1.0 is signed off again in the same clone (SIGNOFF PASS, 30 passed).
 ``signoff/pending`` holds no row.
+
+Netlist checksums
+-----------------
+
+This run recorded no MD5 for the 1.1 netlists, and its build folder did not
+survive. Two later clean rebuilds of the same 1.1 sources, in the first
+1.2 run and in ``release_1_2`` (*Release 1.2*, section MD5 of 1.0 and 1.1),
+gave the same files, the committed views of ``views_1_1/`` byte for byte, and
+in the first of them the figures above:
+
+========================  ================================
+File                      MD5
+========================  ================================
+``1_synth.v``             eb19e22e462d3e97de5348f063500365
+``6_final.v``             c4cb56ceac5194e6f982d5f2a2e64ece
+``6_final.spef``          bbc5834bc1227a0469cbcfba7476c846 (without its ``*DATE`` line)
+========================  ================================

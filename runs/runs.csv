@@ -18,3 +18,9 @@ eco_1_1_fifth,route,17.4,0,3.2,0,0,7549,45812,38e7caf
 release_1_1_fifth,signoff,18.0,0,3.2,0,0,7549,45812,1b56221
 eco_1_1,route,17.4,0,3.2,0,0,7549,45809,551dbe9
 release_1_1,signoff,18.0,0,3.2,0,0,7549,45809,73b4136
+clock_plan_1_2_cts2,cts,9.9,0,10.0,,,6959,39609,7d75801
+release_1_2_first,route,32.0,0,-6.1,0,0,6965,39675,7d75801
+release_1_2_first_hold,route,32.0,0,4.5,0,0,6971,39757,fa9b937
+release_1_2_first_recovery,route,32.1,0,4.5,0,0,6971,39757,0722ebf
+release_1_2_dev,route,23.7,0,5.0,0,0,6967,39711,84b8ce8
+release_1_2,signoff,23.7,0,5.0,0,0,6967,39711,43ce4e1
