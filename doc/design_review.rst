@@ -340,7 +340,10 @@ the 1.1 configuration.
      - The clock-tree stage's SRAM report (``4_cts_sram_clocks.rpt``) and
        hold misses by class before repair, recorded in the run record *Clock
        plan of release 1.2*. ``hold_buffers.py`` and ``clock_trees.py`` with
-       the clock-plan limits on the final 1.2 database.
+       the clock-plan limits on the final 1.2 database. In run
+       ``release_1_2`` the SRAMs lead the flops by 32 to 94 ps at FF and no
+       SRAM input misses hold, but the ``clk`` skew at SS is 67.5 ps against
+       60 ps, which stands in ``signoff/pending``.
    * - P2
      - The flops that capture the 1,568 SRAM read bits are clocked the offset
        after the macros. A buffer on each would be six times what the 1,500

@@ -134,3 +134,27 @@ the flops' mean by the least at FF: ``u_sram_top_left_low`` 261 (24 ps),
 ``u_sram_top_right_low`` 236 (34 ps) and ``u_sram_top_low`` 193 (44 ps). The
 other four, at 55 ps and more, need none, which bears out the offset of about
 53 ps that the specification derives.
+
+The CTS2 tree after routing
+---------------------------
+
+Run ``release_1_2`` routed the CTS2 tree, with the tree nets renamed, and
+timed it with ``clock_trees.py`` on the final database. On extracted wires
+the flops spread wider than the stage estimated on placement wires, and the
+skew misses the 60 ps target:
+
+==========================  ==================  ==================
+Figure                      CTS2, placement     ``release_1_2``
+==========================  ==================  ==================
+``clk`` skew at SS, flops   54.8                67.5
+``clk`` mean at SS / FF     280.2 / 170.2       268.4 / 164.3
+SRAMs ahead at FF           21 to 101           31.6 to 94.1
+OCV cost, setup at SS       -                   12.6
+hold buffers                1,038               1,134
+==========================  ==================  ==================
+
+The earliest flop is ``u_sequencer.sram_high_enable[2]_reg`` (232.9 ps at
+SS) and the latest ``u_path_top_right.u_rf.entry[969]_reg`` (300.4 ps). The
+gate moves of T7 were judged on placement wires, so the next trial should
+judge them on the global routes and hold the skew target there. That trial
+was not run.
