@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the planned 50,000 cells
-cells = 100000
+# planned size; sign-off bounds the synthesized netlist at 1.5 times it
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
