@@ -124,8 +124,13 @@ module sgm_sequencer
   logic issue;
   logic resume;
   logic commit_ready;
+  logic frame_end;
+  logic commit_due;
 
-  assign hold_for_commit = commit_waiting & !frame_open;
+  // Hold a frame's first beat for a commit only if the commit was waiting at the last
+  // frame's end, or came while no beat of the next frame was buffered. A beat in the skid
+  // buffer has been taken at the port, so its frame has begun even while it waits for credit.
+  assign hold_for_commit = commit_waiting & !frame_open & (commit_due | !beat_valid);
   assign credit_ok = !first_chunk | (credit_count != 3'd0);
   assign take = beat_valid & accept & !realigning & (settle_count == 2'd0) & credit_ok & !(first_chunk & hold_for_commit);
   assign tag_bad = (beat_stripe != stripe_count) | (beat_row_end != (last_chunk & last_column));
@@ -136,6 +141,18 @@ module sgm_sequencer
   assign resume = realigning & !voiding & !discarding & pipeline_empty;
   assign commit_ready = hold_for_commit & !realigning & pipeline_empty & (settle_count == 2'd0) & !commit_take;
   assign beat_pop = take | (discarding & beat_valid);
+  assign frame_end = (issue_beat & last_chunk & stripe_count & last_column & last_row) | (resume & last_row);
+
+  // commit owed before the next frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_due <= 1'b0;
+    end else if (frame_end) begin
+      commit_due <= commit_waiting;
+    end else begin
+      commit_due <= commit_waiting & (commit_due | (!frame_open & !beat_valid));
+    end
+  end
 
   // configuration handshake and status
   always_ff @(posedge clk) begin
