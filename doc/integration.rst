@@ -363,10 +363,11 @@ Clocks and resets
 =================
 
 The block has two clocks. ``clk`` runs the core at 941 ps and ``pclk`` runs the
-APB logic at 4 ns, asynchronous to ``clk``. Every signal between them passes
-a two-flop synchronizer or a bus held still by a handshake inside the block,
-and the delivered constraints bound these crossings inside the block. The SoC
-needs no constraint of its own between the two clocks.
+APB logic at 4 ns, asynchronous to ``clk``. ``pclk`` may run at any frequency
+up to 250 MHz whose period is at least twice that of ``clk``. Every signal
+between them passes a two-flop synchronizer or a bus held still by a handshake
+inside the block, and the delivered constraints bound these crossings inside
+the block. The SoC needs no constraint of its own between the two clocks.
 
 Clock latency
 -------------

@@ -185,8 +185,10 @@ tags unchanged until it is taken, as usual for a valid/ready stream.
 
 * while the core is in reset, and afterwards until the core has taken a
   commit and a START,
-* at a frame end while a commit is pending, until the commit is taken,
-* while the sequencer waits for its pipeline to empty after a tag mismatch,
+* at a frame end while a commit is pending, once up to three beats of the
+  next frame are in the skid buffer, until the commit is taken,
+* after a tag mismatch, once up to three beats are in the skid buffer, while
+  the sequencer waits for its pipeline to empty,
 * when the skid buffer is full, because the output queue is full or the
   sequencer is otherwise held.
 
@@ -249,7 +251,9 @@ the results equal those of release 1.0.
 
 The output queue holds four pixels. The sequencer starts a pixel only when
 the queue has room for it, so no result is ever lost or reordered by
-back-pressure. The flag is computed when a result enters the queue and is part
+back-pressure. A result is offered at most 16 ``clk`` cycles after its
+pixel's last beat is taken, or after the result four places ahead of it has
+left if that is later. The flag is computed when a result enters the queue and is part
 of the queued result, so it stays with its pixel while the result waits, and
 a commit that changes CONF_MIN never changes a result that is already queued.
 
@@ -320,9 +324,10 @@ whether the request was used, and CONFIGURED and RUNNING tell that.
 CONFIGURED is set when the core has taken a commit, RUNNING when it has
 consumed a START, and both are cleared only by a core reset. CORE_ACTIVE is 1
 while the core is out of reset. These three are synchronized from ``clk`` and
-lag the core by up to three ``pclk`` cycles. After ``presetn`` rises, they
-may read 0 in an access whose setup phase starts within the first four
-``pclk`` cycles.
+lag the core by up to three ``pclk`` cycles, counted to the edge that starts
+the access phase. After ``presetn`` rises, they may read 0 in an access whose
+setup phase starts within the first four ``pclk`` cycles. A mismatch sets
+TAG_ERROR within eight ``pclk`` cycles after its beat leaves the skid buffer.
 
 A transfer is refused with ``apb_pslverr`` = 1, and no register changes, in
 these cases:
@@ -389,14 +394,16 @@ Where requests meet
    * - COMMIT against a frame boundary
      - The commit is taken at the first frame boundary, after the request
        reaches the core, at which the pipeline is empty. If the core sees the
-       request before it accepts the frame's last beat, it holds the beats of
-       the next frame (``cost_ready`` low), waits for its pipeline to empty
-       and takes the commit. If the request arrives after that beat, the
-       next frame runs with the old configuration and the commit is taken at
-       its end. Which of the two happens for a request that arrives within a
-       few cycles of the last beat is free. A configuration never changes
-       within a frame, so all pixels of a frame are flagged against one
-       CONF_MIN.
+       request before it accepts the frame's last beat, it takes up to three
+       beats of the next frame into its skid buffer and holds the rest
+       (``cost_ready`` low), waits for its pipeline to empty and takes the
+       commit. If the request arrives after that beat and after the next
+       frame's first beat has been taken, the next frame runs with the old
+       configuration and the commit is taken at its end. Which of the two
+       happens is free for a COMMIT whose write completes within four
+       ``pclk`` cycles of the frame's last beat or of the next frame's first
+       beat. A configuration never changes within a frame, so all pixels of
+       a frame are flagged against one CONF_MIN.
    * - COMMIT that changes CONF_MIN while results of the old frame are still
        queued (``dsp_ready`` low)
      - The core waits for its pipeline, not for the queue, so it may take the
@@ -451,7 +458,9 @@ Where requests meet
        and a restart at a frame start restore alignment.
    * - Tag mismatch in row H-1
      - The frame ends with the recovery, and a pending commit is taken there.
-       The next row is row 0 of the next frame.
+       The next row is row 0 of the next frame. A COMMIT that arrives while
+       the recovery waits for its pipeline may be taken before or after the
+       next frame.
    * - A new tag mismatch while software writes 1 to TAG_ERROR
      - The order is free, and TAG_ERROR may read 0 or 1 afterwards. A mismatch
        reported after the clear has taken effect sets it again.

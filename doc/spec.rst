@@ -163,11 +163,11 @@ following:
    first beat with ``cost_row_end`` = 1 and ``cost_stripe`` = 1. Discarded
    beats produce nothing and their tags are not checked. Pixels of either
    stripe that were complete before the mismatch are output as usual.
-4. It waits until the pipeline is empty (``cost_ready`` is low meanwhile) and
-   then continues with stripe 0, column 0 of the next row. That row's number
-   is the broken row plus one, or row 0 of the next frame when the broken row
-   was H-1. The row is processed without top predecessors and the left path
-   runs as usual. Rows after it are normal, and the check restarts with it.
+4. It waits until the pipeline is empty (up to three beats are taken into the
+   skid buffer, and then ``cost_ready`` is low) and then continues with
+   stripe 0, column 0 of the next row. That row's number is the broken row
+   plus one, or row 0 of the next frame when the broken row was H-1. The row
+   is processed without top predecessors and the left path runs as usual. Rows after it are normal, and the check restarts with it.
 
 Because the stripe tag changes at every pixel boundary, a single lost beat is
 found no later than the last chunk of its own pixel, so the cancelled pixel is
@@ -204,9 +204,9 @@ with its pipeline empty and no frame open:
   before a beat of the next one has been accepted), it takes the commit as
   soon as it sees the request.
 * When a frame is open, it takes the commit at the end of that frame. From
-  the last beat of the frame it accepts no further beat, waits for its
+  the last beat of the frame it issues no further beat, waits for its
   pipeline to empty and then takes the commit. The beats of the next frame
-  wait with ``cost_ready`` low.
+  wait, up to three in the skid buffer and the rest with ``cost_ready`` low.
 
 A request that reaches the core after the last beat of a frame has been
 accepted, while the next frame is already running, waits for the end of that
@@ -214,11 +214,12 @@ frame. Taking a commit sets CONFIGURED and then acknowledges the request. A
 configuration therefore never changes within a frame, and the first frame
 after a commit starts with row 0 and no top predecessors.
 
-START is a one-shot request with the same handshake. The core consumes it and
-sets RUNNING, which stays set until the next core reset. A START that reaches
-a running core is consumed with no effect. A COMMIT or START request that the
-core sees while it is in reset is acknowledged and discarded, so no request
-made before a core reset survives it. ``cost_ready`` rises only when
+START is a one-shot request with the same handshake. The core consumes it as
+soon as the request reaches it and sets RUNNING, which stays set until the next
+core reset. A START that reaches a running core is consumed with no effect. A
+COMMIT or START request that the core sees while it is in reset is
+acknowledged and discarded, so no request made before a core reset survives
+it. ``cost_ready`` rises only when
 CONFIGURED and RUNNING are both set and the skid buffer has room.
 
 Status returns the same way. CONFIGURED, RUNNING and CORE_ACTIVE are levels
@@ -594,7 +595,7 @@ Setup and hold corner          SS, 0.63 V, 100 C
 Further hold corner            FF, 0.77 V, 0 C
 On-chip variation              5% early and late derate on cells and nets
 ``clk``                        941 ps (1.063 GHz) in ``func``
-``pclk``                       4 ns (250 MHz), asynchronous to ``clk``
+``pclk``                       4 ns (250 MHz), asynchronous to ``clk``, in the constraints. ``pclk`` may run at any frequency up to 250 MHz whose period is at least twice that of ``clk``.
 Scan shift (mode ``shift``)    both clocks at 10 ns (100 MHz), ``scan_en`` = 1
 Clock uncertainty              28 ps setup, 8 ps hold, on every clock
 Threshold voltage mix          SLVT at most 35% of cells, for the SoC's thermal budget,
