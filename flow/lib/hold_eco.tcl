@@ -60,6 +60,20 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints $flow_sdc
+
+# time scan_en hold from the shift mode's reference registers
+# With scan_en at 1 every clock gate is open, so OpenSTA clocks only the ungated registers,
+# and the shift constraints count their budgets from those registers' mean arrival, which
+# is earlier than that of all registers. From the flow's reference alone, a flop on the
+# first scan_en buffer read +0.9 ps here and -2.4 ps in shift mode.
+set_case_analysis 1 [get_ports scan_en]
+set shift_core [at_mean_arrival clk]
+set shift_apb [at_mean_arrival pclk]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$shift_core -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$shift_apb -min 0 -add_delay [get_ports scan_en]
+progress "scan_en hold also timed from [get_full_name [lindex $shift_core end]] and [get_full_name [lindex $shift_apb end]]"
+
 set hold_ff [corner_slack fast min]
 set hold_ss [corner_slack slow min]
 set slew_misses [sta::max_slew_violation_count]
