@@ -63,16 +63,34 @@ read_constraints $flow_sdc
 
 # time scan_en hold from the shift mode's reference registers
 # With scan_en at 1 every clock gate is open, so OpenSTA clocks only the ungated registers,
-# and the shift constraints count their budgets from those registers' mean arrival, which
-# is earlier than that of all registers. From the flow's reference alone, a flop on the
-# first scan_en buffer read +0.9 ps here and -2.4 ps in shift mode.
+# and the shift constraints count their budgets from the register nearest those registers'
+# mean arrival, chosen at one corner a session. The flow's reference is one register for
+# both corners and all registers, and from it a flop on the first scan_en buffer read
+# +0.9 ps here and -2.4 ps in shift mode at SS. Each corner's shift reference is added as
+# a further minimum input delay, and hold takes the earliest.
 set_case_analysis 1 [get_ports scan_en]
-set shift_core [at_mean_arrival clk]
-set shift_apb [at_mean_arrival pclk]
+set shift_references {}
+foreach clock {clk pclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+        set ranked {}
+        dict for {pin corners} $pins {
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {[dict exists $rising $name $corner]} {
+                lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [get_full_name $pin] $pin]
+            }
+        }
+        if {![llength $ranked]} {
+            error "no register of $clock has a rising clock arrival at corner $corner"
+        }
+        lappend shift_references $clock [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    }
+}
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$shift_core -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$shift_apb -min 0 -add_delay [get_ports scan_en]
-progress "scan_en hold also timed from [get_full_name [lindex $shift_core end]] and [get_full_name [lindex $shift_apb end]]"
+foreach {clock pin} $shift_references {
+    set_input_delay -clock $clock -reference_pin $pin -min 0 -add_delay [get_ports scan_en]
+    progress "scan_en hold also timed from [get_full_name $pin] ($clock)"
+}
 
 set hold_ff [corner_slack fast min]
 set hold_ss [corner_slack slow min]
