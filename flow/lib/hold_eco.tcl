@@ -61,13 +61,14 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 
-# time scan_en hold from the shift mode's reference registers
+# time input hold from the shift mode's reference registers
 # With scan_en at 1 every clock gate is open, so OpenSTA clocks only the ungated registers,
-# and the shift constraints count their budgets from the register nearest those registers'
-# mean arrival, chosen at one corner a session. The flow's reference is one register for
-# both corners and all registers, and from it a flop on the first scan_en buffer read
-# +0.9 ps here and -2.4 ps in shift mode at SS. Each corner's shift reference is added as
-# a further minimum input delay, and hold takes the earliest.
+# and the shift constraints count the input budgets from the register nearest those
+# registers' mean arrival, chosen at one corner a session. The flow's reference is one
+# register for both corners and all registers, which arrives later, and from it a flop on
+# the first scan_en buffer read +0.9 ps here and -2.4 ps in shift mode at SS. Each
+# corner's shift reference is added as a further minimum input delay on the inputs of its
+# clock, and hold takes the earliest.
 set_case_analysis 1 [get_ports scan_en]
 set shift_references {}
 foreach clock {clk pclk} {
@@ -87,9 +88,26 @@ foreach clock {clk pclk} {
     }
 }
 unset_case_analysis [get_ports scan_en]
+
+# Chain 15 and the APB ports run on pclk, every other input on clk, and scan_en on both.
+set pclk_names [lmap port [get_ports {presetn apb_* scan_in[15]}] {get_full_name $port}]
+set clk_inputs [get_ports scan_en]
+set pclk_inputs [get_ports scan_en]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk pclk scan_en}} {
+        continue
+    }
+    if {$name in $pclk_names} {
+        lappend pclk_inputs $port
+    } else {
+        lappend clk_inputs $port
+    }
+}
 foreach {clock pin} $shift_references {
-    set_input_delay -clock $clock -reference_pin $pin -min 0 -add_delay [get_ports scan_en]
-    progress "scan_en hold also timed from [get_full_name $pin] ($clock)"
+    set inputs [expr {$clock eq "clk" ? $clk_inputs : $pclk_inputs}]
+    set_input_delay -clock $clock -reference_pin $pin -min 0 -add_delay $inputs
+    progress "hold of [llength $inputs] inputs also timed from [get_full_name $pin] ($clock)"
 }
 
 set hold_ff [corner_slack fast min]
