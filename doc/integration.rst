@@ -471,9 +471,11 @@ own.
 
 ``model_check.py`` places each model in a small top with the block's port
 drivers, loads and budgets and compares each port group with flat timing of
-the final database. In ``release_1_0`` every group agreed within its bound
-(2.3 to 3.2 ps, derived from what the model can't hold). The largest
-difference was 2.6 ps at SS and 1.5 ps at FF.
+the final database. It also fails on any port that has a setup or hold check
+or a clock-to-output arc in flat timing and none in the model. In
+``release_1_0`` every group agreed within its bound (2.3 to 3.2 ps, derived
+from what the model can't hold). The largest difference was 2.6 ps at SS and
+1.5 ps at FF.
 
 =====  ======  ==========  ============  ===========  ===========  ==========
 Mode   Corner  Group       Setup, flat   Setup diff   Hold, flat   Hold diff

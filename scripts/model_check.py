@@ -22,6 +22,8 @@ GROUPS = {
     "scan": "scan_in* scan_out* scan_en",
 }
 ROWS = [f"{group}/{direction}" for group in GROUPS for direction in ("in", "out")]
+ARCS = {"setup": "setup check", "hold": "hold check", "late": "late clock-to-output arc",
+        "early": "early clock-to-output arc"}
 TOP = "mokolo_sgm_top"
 
 # commands of a written mode SDC that the top takes as they are
@@ -167,7 +169,7 @@ def run_session(check, side, mode, corner, environment, threads):
 
 
 def read_session(path):
-    found = {"slack": {}, "reference": {}, "port": {}}
+    found = {"slack": {}, "reference": {}, "port": {}, "arc": {}}
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         fields = line.split("\t")
         kind = fields[0]
@@ -178,11 +180,15 @@ def read_session(path):
             found[kind][fields[1]] = (float(fields[2]), float(fields[3]))
         elif kind == "port" and len(fields) == 5:
             found[kind][fields[1], fields[2], fields[3]] = float(fields[4])
+        elif kind == "arc" and len(fields) == 4 and fields[2] in ARCS and fields[3] in ("0", "1"):
+            found[kind][fields[1], fields[2]] = fields[3] == "1"
         else:
             raise ValueError(f"{path}:{number}: unreadable line {line!r}")
     missing = [(row, check) for row in ROWS for check in ("setup", "hold") if (row, check) not in found["slack"]]
     if missing:
         raise ValueError(f"{path} has no slack for {missing}")
+    if not found["arc"]:
+        raise ValueError(f"{path} names no port arcs")
     return found
 
 
@@ -252,7 +258,9 @@ def compare(check, mode, corner, arguments):
     clocks = set(re.findall(r"^create_clock .*\[get_ports \{(\w+)\}\]", text, flags=re.M))
     if not clocks:
         raise ValueError(f"{flat_sdc} creates no clock on a port")
-    return flat, model, output_tables(liberty), max(loads), clocks
+    held = {name for names in re.findall(r"^set_case_analysis \S+ \[get_ports \{([^}]*)\}\]", text, flags=re.M)
+            for name in names.split()}
+    return flat, model, output_tables(liberty), max(loads), clocks, held
 
 
 def matches(name, patterns):
@@ -280,15 +288,43 @@ def driver_change(flat, model, ports):
 # - the output arcs are interpolated in their load tables, and the top derates them late;
 # - write_timing_model leaves a residual of its own;
 # - values are rounded.
-def bound(flat, model, tables, load, clocks, patterns, direction):
+# A port that the top holds by case analysis has no arrival there. Flat timing releases
+# scan_en in shift mode for the clock gates alone, so it is left out.
+def bound(flat, model, tables, load, clocks, held, patterns, direction):
     limit = ROUNDING_PS + WRITER_PS + driver_change(flat, model, clocks)
     if direction == "in":
-        inputs = {key[0] for key in flat["port"] if matches(key[0], patterns)}
+        inputs = {key[0] for key in flat["port"] if matches(key[0], patterns)} - held
         return limit + driver_change(flat, model, inputs)
     interpolation = max((interpolation_error(index, values, load + capacitance)
                          for pin, arcs in tables.items() if matches(pin, patterns)
                          for capacitance, index, values in arcs), default=0.0)
     return limit + LATE_DERATE * interpolation
+
+
+def port_order(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+# Every port with a check or a clock-to-output arc in flat timing must have it in the
+# model, since the SoC leaves a port without one untimed. The group slacks can't show a
+# missing port, because the worst port of the group may still be there.
+def compare_arcs(check, mode, corner, flat, model):
+    timed = {key for key, present in flat["arc"].items() if present}
+    unnamed = sorted({port for port, _ in timed} - {port for port, _ in model["arc"]}, key=port_order)
+    if unnamed:
+        raise ValueError(f"{mode} {corner}: the top has no port {', '.join(unnamed)}")
+    missing = [key for key in timed if not model["arc"][key]]
+    for port, kind in sorted(missing, key=lambda key: (port_order(key[0]), list(ARCS).index(key[1]))):
+        check.fail(f"{mode} {corner} {port}: {ARCS[kind]} in flat timing, none in the model")
+    counts = []
+    for kind in ARCS:
+        flat_count = sum(present for (_, each), present in flat["arc"].items() if each == kind)
+        model_count = sum(present for (_, each), present in model["arc"].items() if each == kind)
+        counts.append(f"{kind} {flat_count}/{model_count}")
+    check.say(f"{mode} {corner}: ports with arcs, flat/model: {', '.join(counts)}")
+    if not missing:
+        check.expect(True, f"{mode} {corner}: every port arc of flat timing is in the model")
 
 
 def main():
@@ -328,10 +364,10 @@ def main():
                  f"{'setup flat':>10} {'model':>8} {'diff':>7}   "
                  f"{'hold flat':>10} {'model':>8} {'diff':>7}   {'bound':>6}"]
         for mode, corner in pairs:
-            flat, model, tables, load, clocks = results[mode, corner]
+            flat, model, tables, load, clocks, held = results[mode, corner]
             for row in ROWS:
                 group, direction = row.split("/")
-                limit = bound(flat, model, tables, load, clocks, GROUPS[group], direction)
+                limit = bound(flat, model, tables, load, clocks, held, GROUPS[group], direction)
                 cells = []
                 for kind in ("setup", "hold"):
                     timed = flat["slack"][row, kind][0]
@@ -349,6 +385,11 @@ def main():
                                  f"{mode} {corner} {row} {kind}: model {modelled:.2f} ps is within "
                                  f"{limit:.2f} ps of flat {timed:.2f} ps")
                 lines.append(f"{mode:6} {corner:6} {row:9} {cells[0]}   {cells[1]}   {limit:6.2f}")
+
+        # hold each port's arcs to flat timing
+        for mode, corner in pairs:
+            flat, model = results[mode, corner][:2]
+            compare_arcs(check, mode, corner, flat, model)
 
         # write the table
         text = "\n".join(lines) + "\n"

@@ -43,6 +43,20 @@ if {$side eq "flat"} {
 progress "reading $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
 
+# clock the chains behind clock gates in shift mode
+# OpenSTA passes no clock through a clock gate whose SE is held at 1, so flat timing holds
+# SE at 1 on the scan flops alone, as the views stage does for the shift models. scan_en
+# has no budget and stays untimed.
+if {$side eq "flat" && $::env(CHECK_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells * -filter "ref_name =~ SDFH*"]
+    if {![llength $scan_flops]} {
+        error "no SDFH scan flops in $::env(CHECK_DATABASE)"
+    }
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    progress "SE held at 1 on [llength $scan_flops] scan flops"
+}
+
 # find the worst slack of each port group
 # OpenSTA frees the paths of one search at the next, so each search is read at once.
 proc worst_path {direction ports delay} {
@@ -129,6 +143,25 @@ foreach port [all_inputs] {
         }
     }
 }
+
+# find the ports that have a check or a clock-to-output arc
+# Paths from an input straight to an output are cut first, so that a path left from an
+# input ends at a check and a path left at an output starts at a clock. This comes last,
+# because the cut changes the slacks above.
+set_false_path -from [all_inputs -no_clocks] -to [all_outputs]
+foreach port [all_inputs -no_clocks] {
+    foreach {check delay} {setup max hold min} {
+        set found [llength [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]]
+        puts $output [join [list arc [get_full_name $port] $check [expr {$found > 0}]] \t]
+    }
+}
+foreach port [all_outputs] {
+    foreach {check delay} {late max early min} {
+        set found [llength [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]]
+        puts $output [join [list arc [get_full_name $port] $check [expr {$found > 0}]] \t]
+    }
+}
+progress "arcs of every port found"
 
 close $output
 progress "done"

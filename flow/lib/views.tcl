@@ -100,10 +100,34 @@ read_spef $out/6_final.spef
 set constraints [read_text $views/${design}_$mode.sdc]
 set constraints [regsub -all -line {^(?:set_driving_cell|set_load) (?:.*\\\n)*.*$} $constraints ""]
 set constraints [regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $constraints ""]
+
+# Release scan_en in the shift model and hold SE at 1 on the scan flops alone. OpenSTA
+# passes no clock through a clock gate whose SE is held at 1, and a chain whose first or
+# last flop sits behind one would then get no arc at its port. scan_en then has check
+# arcs at the gates, which the SoC's own case analysis turns off. It is timed from clk,
+# so that those arcs get their derate margins too.
+if {$mode eq "shift"} {
+    set held {^set_case_analysis 1 \[get_ports \{?scan_en\}?\]\s*$}
+    if {![regsub -line $held $constraints "" constraints]} {
+        error "$views/${design}_$mode.sdc does not hold scan_en at 1"
+    }
+}
+
 set model_sdc $out/views_${mode}_${corner}_model.sdc
 write_text $model_sdc "$constraints\n[read_text $out/views_${mode}_${corner}_transitions.sdc]"
 read_sdc $model_sdc
 progress "constraints read with measured input transitions"
+
+# hold SE at 1 on the scan flops
+if {$mode eq "shift"} {
+    set scan_flops [get_cells * -filter "ref_name =~ SDFH*"]
+    if {![llength $scan_flops]} {
+        error "no SDFH scan flops in $out/6_final.odb"
+    }
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set_input_delay -clock clk 0 [get_ports scan_en]
+    progress "SE held at 1 on [llength $scan_flops] scan flops, scan_en timed at the clock gates"
+}
 
 # measure what the derates take from each input's setup and hold
 # write_timing_model leaves every derate out. Output arcs stay nominal, because the SoC
