@@ -703,7 +703,7 @@ def main(check):
     report.parent.mkdir(parents=True, exist_ok=True)
     results, seconds = {}, {}
     for corner in args.corners:
-        figures, seconds[corner] = run_session(check, args, corner, report.with_name(f"clock_trees_{corner}.json"))
+        figures, seconds[corner] = run_session(check, args, corner, report.with_name(f"{report.stem}_{corner}.json"))
         if figures is not None:
             results[corner] = figures
 

@@ -86,8 +86,8 @@ reason = "no register field lies above bit 15, so these write-data bits are igno
 
 [[allow]]
 what = "constant_output"
-names = ["apb_prdata"]
-reason = "read-data bits that are zero in every register and in the ID value read 0 as the register map says"
+names = ["apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register field lies above bit 15, and these bits are also zero in the ID value 0x53474D01, so they read 0 as the register map says"
 
 [[allow]]
 what = "constant_output"
@@ -100,11 +100,30 @@ module = "sgm_sum"
 text = ["if (!not_above_sum(after_value, but_first))"]
 reason = "the arm runs only when the best sum is lane 7 of the previous chunk, where after_value holds the no-value code 1023; a sum of four 8-bit path costs is at most 1020, so but_first is always below it and the else arm is never taken"
 
+# COMMIT against a frame boundary (Mokolo-SGM testbench, section Commit against a frame boundary)
+[[extra_bench]]
+top = "commit_frame_tb"
+files = ["tb/commit_frame_tb.sv"]
+plusargs = [
+    "+test=late_commit +change=penalty +release=1.0",
+    "+test=late_commit +change=width +release=1.0",
+    "+test=early_commit +change=penalty +release=1.0",
+    "+test=early_commit +change=width +release=1.0",
+]
+
 # project checks, each seen to fail once
 [[fault]]
 patch = "tests/faults/model_confidence_neighbours.patch"
 command = "python3 -m pytest -q tests/test_model.py"
 says = "failed"
+
+# The bench check runs only the design's bench, and an extra bench whose run fails stops the
+# coverage check with an error, which is no catch. The fault therefore runs that check itself.
+[[fault]]
+name = "commit_before_begun_frame"
+build = "tclsh tests/faults/commit_before_begun_frame.tcl rtl/sgm_sequencer.sv"
+command = "signoff run signoff/mokolo_sgm.toml --only coverage -j 4 --out build/signoff/fault_commit_frame"
+says = "of commit_frame_tb does not pass: BENCH FAIL"
 
 [[fault]]
 name = "rf_gate_bypass"
@@ -172,4 +191,11 @@ name = "model_wrong_corner"
 build = "openroad -exit -no_init tests/faults/model_wrong_corner.tcl"
 command = "python3 scripts/model_check.py"
 says = "FAIL: func FF cost/in setup"
+needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]
+
+[[fault]]
+name = "model_scan_in_arcs_dropped"
+build = "tclsh tests/faults/model_scan_in_arcs_dropped.tcl"
+command = "python3 scripts/model_check.py"
+says = "FAIL: shift SS scan_in[0]: setup check in flat timing, none in the model"
 needs = ["build/mokolo_sgm/6_final.odb", "build/mokolo_sgm/6_final.spef"]

@@ -113,6 +113,17 @@ plusargs = [
     "+test=apb_reset +period_ns=0.95",
 ]
 
+# COMMIT against a frame boundary (Mokolo-SGM testbench, section Commit against a frame boundary)
+[[extra_bench]]
+top = "commit_frame_tb"
+files = ["tb/commit_frame_tb.sv"]
+plusargs = [
+    "+test=late_commit +change=penalty +release=1.1",
+    "+test=late_commit +change=width +release=1.1",
+    "+test=early_commit +change=penalty +release=1.1",
+    "+test=early_commit +change=width +release=1.1",
+]
+
 # the ECO on the routed 1.0 database
 [frozen]
 start = "build/mokolo_sgm/6_final.odb"
@@ -147,6 +158,14 @@ says = "failed"
 name = "flag_at_port"
 build = "tclsh tests/faults/flag_at_port.tcl"
 fails = "bench:run/test=conf_min_switch"
+
+# The bench check runs only the design's bench, and an extra bench whose run fails stops the
+# coverage check with an error, which is no catch. The fault therefore runs that check itself.
+[[fault]]
+name = "commit_before_begun_frame"
+build = "tclsh tests/faults/commit_before_begun_frame.tcl build/mokolo_sgm_1_1/src/rtl/sgm_sequencer.sv"
+command = "signoff run signoff/mokolo_sgm_1_1.toml --only coverage -j 4 --out build/signoff/fault_commit_frame_1_1"
+says = "of commit_frame_tb does not pass: BENCH FAIL"
 
 [[fault]]
 name = "floorplan_pclk_flop_on_clk_chain"
@@ -184,8 +203,23 @@ says = "FAIL: worst read-path slack"
 needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef"]
 
 [[fault]]
+name = "constraints_lookup_bound"
+build = "tclsh tests/faults/constraints_lookup_bound.tcl"
+command = "python3 scripts/rf_report.py --build build/mokolo_sgm_1_1"
+says = "FAIL: lookup read slack"
+needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef"]
+
+[[fault]]
 name = "constraints_core_copy_misnamed"
 build = "tclsh tests/faults/constraints_core_copy_misnamed.tcl"
 command = "python3 scripts/clock_trees.py --build build/mokolo_sgm_1_1 --corners SS"
 says = "FAIL: reading mokolo_sgm.func.sdc"
+needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef"]
+
+# the timing models that the 1.1 views stage writes from its own layout
+[[fault]]
+name = "model_scan_in_arcs_dropped"
+build = "tclsh tests/faults/model_scan_in_arcs_dropped.tcl build/mokolo_sgm_1_1"
+command = "python3 scripts/model_check.py --build build/mokolo_sgm_1_1"
+says = "FAIL: shift SS scan_in[0]: setup check in flat timing, none in the model"
 needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef"]

@@ -101,10 +101,28 @@ module = "sgm_sum"
 text = ["if (!not_above_sum(after_value, but_first))"]
 reason = "the arm runs only when the best sum is lane 7 of the previous chunk, where after_value holds the no-value code 1023; a sum of four 8-bit path costs is at most 1020, so but_first is always below it and the else arm is never taken"
 
+# COMMIT against a frame boundary (Mokolo-SGM testbench, section Commit against a frame boundary)
+[[extra_bench]]
+top = "commit_frame_tb"
+files = ["tb/commit_frame_tb.sv"]
+plusargs = [
+    "+test=late_commit +change=penalty +release=1.1",
+    "+test=late_commit +change=width +release=1.1",
+    "+test=early_commit +change=penalty +release=1.1",
+    "+test=early_commit +change=width +release=1.1",
+]
+
 # a new implementation in the outline, with the pins of 1.1
 [frozen]
 start = "build/mokolo_sgm_1_1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# the commit bench on the 1.1 sources, run through the coverage check as for release 1.1
+[[fault]]
+name = "commit_before_begun_frame"
+build = "tclsh tests/faults/commit_before_begun_frame.tcl build/mokolo_sgm_1_1/src/rtl/sgm_sequencer.sv"
+command = "signoff run signoff/mokolo_sgm_1_2.toml --only coverage -j 4 --out build/signoff/fault_commit_frame_1_2"
+says = "of commit_frame_tb does not pass: BENCH FAIL"
 
 # project checks of 1.2, each seen to fail once
 # The 1.0 and 1.1 faults cover the code that runs alike on every build. These put the
@@ -117,12 +135,20 @@ command = "python3 scripts/hold_buffers.py --build build/mokolo_sgm_1_2 --max 15
 says = "FAIL: total hold buffers"
 needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef", "build/mokolo_sgm_1_2/6_final.odb", "build/mokolo_sgm_1_2/6_final.spef"]
 
-# The skew limit is left out here, since the 1.2 layout misses it (signoff/pending, row
-# clock_trees_1_2) and the command must pass without the fault. That miss shows the
-# limit failing on the 1.2 layout itself.
+# The command is make signoff's run with every tree limit but the skew. The skew limit
+# has a run of its own under signoff/pending row clock_skew_1_2, and the 1.2 layout's own
+# miss shows it failing.
 [[fault]]
 name = "layout_1_1_as_1_2_clock_trees"
 build = "tclsh tests/faults/layout_1_1_as_1_2.tcl"
 command = "python3 scripts/clock_trees.py --build build/mokolo_sgm_1_2 --max-clock-cells 700 --no-dummy-loads --max-ocv-ps 34"
 says = "FAIL: clk buffers and inverters"
 needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef", "build/mokolo_sgm_1_2/6_final.odb", "build/mokolo_sgm_1_2/6_final.spef"]
+
+# the timing models that the 1.2 views stage writes from its own layout
+[[fault]]
+name = "model_scan_in_arcs_dropped"
+build = "tclsh tests/faults/model_scan_in_arcs_dropped.tcl build/mokolo_sgm_1_2"
+command = "python3 scripts/model_check.py --build build/mokolo_sgm_1_2"
+says = "FAIL: shift SS scan_in[0]: setup check in flat timing, none in the model"
+needs = ["build/mokolo_sgm_1_2/6_final.odb", "build/mokolo_sgm_1_2/6_final.spef"]

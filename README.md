@@ -16,7 +16,7 @@ corner.
 **Status: release 1.2 is built and judged in run `release_1_2`. Sign-off
 gave SIGNOFF PASS with `--record` (31 passed) and with `--release` (32
 passed). One target of 1.2 that sign-off does not check is missed: the `clk`
-skew at SS over the flops is 67.5 ps against 60 ps (row `clock_trees_1_2` of
+skew at SS over the flops is 67.5 ps against 60 ps (row `clock_skew_1_2` of
 `signoff/pending`), so 1.2 is not closed. Releases 1.1 and 1.0 stay signed
 off, and the same run signed them off again.** Each release is named by the
 commit that its record was built from. The repository carries no tags.
@@ -62,7 +62,7 @@ records and pictures. None of them changes an input of a build stage.
 | Power at the workload, TT | estimate | 95.8 mW, of it 77.8 mW counted for the SRAMs and 18.0 mW standard cells | 99.2 mW, of it 77.8 mW counted for the SRAMs, made up as in 1.0 | 99.2 mW, of it 77.8 mW counted for the SRAMs (21.8 mW from their Liberty views, 56.0 mW the specification's assumption) |
 | DRC, LVS | clean | DRC 0 markers; LVS 0 opens of 41,405 nets, 0 shorts; routing 0 violations | DRC 0 markers; LVS 0 opens of 46,608 nets, 0 shorts; routing 0 violations | DRC 0 markers; LVS 0 opens, 0 shorts; routing 0 violations |
 | Register file behind clock gates | at least 90% | 97.9%, the same flops | 97.9% (4,184 flops, 1,525.1 um2, 28 gates; `rf_report.py`) | 97.9%, the same flops |
-| Register-file read path at SS, final database | slack >= 0 | +120.7 ps | +179.3 ps (`rf_report.py`) | +179.2 ps |
+| Register-file read-path slack at SS over both read ports (window and minimum lookup), final database | slack >= 0 | window +120.7 ps, lookup to be measured | window +179.3 ps (`rf_report.py`), lookup to be measured | window +179.2 ps, lookup to be measured |
 | Horizontal loop | at most 9 cycles | 7 register stages | 7 register stages (`loop_depth.py`) | 7 register stages; RTL assertion holds in every bench run |
 | `scan_en` at the shift period | slack >= 0 | hold +34.0 ps (`pclk`, FF), +31.7 ps (`clk`, FF); setup at least +3.07 ns | hold +6.3 ps (`pclk`, FF), +80.1 ps (`clk`, FF); setup at least +2.70 ns (`scan_en_timing.py`) | hold +8.4 ps (`pclk`, FF), +69.2 ps (`clk`, FF); setup at least +2.73 ns |
 | Timing models against flat timing | within the derived bound (2.3 to 3.2 ps) | at most 4.32 ps at SS, 2.01 ps at FF, against bounds of 4.7 to 5.6 ps and 2.3 to 2.7 ps that the script derives for this layout | at most 2.63 ps at SS, 1.50 ps at FF (`model_check.py`) | at most 2.55 ps at SS, 1.46 ps at FF |
@@ -207,7 +207,7 @@ The project needs these installed tools, used in place:
 | `make r12-place`, `r12-cts`, `r12-route`, `r12-final`, `r12-views` | release 1.2 from the synthesized 1.1 netlist, stage by stage, and its views |
 | `make eco-vectors` | regenerate the 1.1 bench vectors in `tests/cases_1_1` from the patched model |
 | `make mutant-vectors` | regenerate the cases of the extra 1.1 bench runs in `tests/cases_mutants` |
-| `make signoff` | 1.0, 1.1 and 1.2 to GDS and views, the project's scripts on each final database, then the three `signoff` runs with `--record`, in one invocation; a project script whose key has a row in `signoff/pending` may fail without stopping it |
+| `make signoff` | 1.0, 1.1 and 1.2 to GDS and views, the project's scripts on each final database, then the three `signoff` runs with `--record`, in one invocation; a project script run whose key has a row in `signoff/pending` may miss that row's limit alone without stopping it |
 | `python3 model/scenes.py` | regenerate the 1.0 bench vectors in `tests/cases` |
 
 `.ci/run` installs what CI needs and calls `make ci`. A stage is redone only
