@@ -109,6 +109,8 @@ plusargs = [
     "+test=late_commit +change=width +release=1.0",
     "+test=early_commit +change=penalty +release=1.0",
     "+test=early_commit +change=width +release=1.0",
+    "+test=row_end_commit +change=penalty +release=1.0",
+    "+test=row_end_commit +change=width +release=1.0",
 ]
 
 # project checks, each seen to fail once

@@ -122,6 +122,8 @@ plusargs = [
     "+test=late_commit +change=width +release=1.1",
     "+test=early_commit +change=penalty +release=1.1",
     "+test=early_commit +change=width +release=1.1",
+    "+test=row_end_commit +change=penalty +release=1.1",
+    "+test=row_end_commit +change=width +release=1.1",
 ]
 
 # the ECO on the routed 1.0 database

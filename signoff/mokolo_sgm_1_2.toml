@@ -110,6 +110,8 @@ plusargs = [
     "+test=late_commit +change=width +release=1.1",
     "+test=early_commit +change=penalty +release=1.1",
     "+test=early_commit +change=width +release=1.1",
+    "+test=row_end_commit +change=penalty +release=1.1",
+    "+test=row_end_commit +change=width +release=1.1",
 ]
 
 # a new implementation in the outline, with the pins of 1.1

@@ -587,6 +587,71 @@ module commit_frame_tb;
     apb_check(ADDR_PENALTY, penalty_word(new_case) & penalty_mask, "PENALTY after the last frame");
   endtask
 
+  // Run frame A with the producer stopped after A's row 0, and COMMIT while the stream waits there.
+  // The frame is open across the pause, so the commit must wait for A's end even though the skid
+  // buffer and the pipeline are empty. B follows A at once and must run with the new values.
+  task automatic run_row_end_commit();
+    int row_beats;
+    int row_results;
+    longint row_end_cycle;
+    longint commit_cycle;
+    logic [31:0] data;
+    logic error;
+
+    append_frames(old_case, 0, 1, "A");
+    append_frames(new_case, 0, 1, "B");
+    row_beats = 16 * case_width[old_case];
+    row_results = 2 * case_width[old_case];
+    beat_limit = row_beats;
+    note($sformatf("stream %0d beats, expect %0d results, stop after row 0 of A (%0d beats)", beat_total,
+                   result_total, row_beats));
+
+    // Wait for row 0 of A to leave the block
+    arm_watchdog(STAGE_LIMIT, "row 0 of frame A");
+    while (beat_next < row_beats && !finished)
+      @(negedge clk);
+    row_end_cycle = beat_cycle[row_beats - 1];
+    note($sformatf("A's row 0 end transferred in cycle R = %0d", row_end_cycle));
+    wait_cycle(row_end_cycle + COMMIT_AFTER_FRAME);
+    if (results_seen != row_results)
+      report_error($sformatf("%0d results of A left during the pause, expected the %0d of row 0", results_seen,
+                             row_results));
+    else
+      note($sformatf("all %0d results of row 0 taken, the skid buffer and the pipeline are empty", row_results));
+
+    // Write COMMIT while A pauses at its row end
+    apb_write(ADDR_CTRL, CTRL_COMMIT);
+    commit_cycle = cycle;
+    note($sformatf("COMMIT written, done in cycle R+%0d", commit_cycle - row_end_cycle));
+
+    // Check the commit waits for A's end
+    wait_cycle(commit_cycle + PENDING_CHECK_AFTER);
+    apb_transfer(1'b0, ADDR_CTRL, 32'h0, data, error);
+    if (data[0] !== 1'b1)
+      report_error($sformatf("COMMIT_PENDING reads %b while A pauses at a row end, so the commit was taken inside A",
+                             data[0]));
+    else
+      note("COMMIT_PENDING still set while A pauses at its row end");
+    if (beat_next != row_beats)
+      report_error("a beat was transferred with the producer stopped");
+
+    // Send the rest of A and then B
+    beat_limit = beat_total;
+    note("producer resumes with row 1 of A");
+    arm_watchdog(STAGE_LIMIT, "the remaining results");
+    while (results_seen < result_total && !finished)
+      @(negedge clk);
+    repeat (64) @(negedge clk);
+    stage_deadline = 0;
+    note($sformatf("%0d results checked, %0d mismatches", results_seen, mismatches));
+
+    // Check the status and the shadow registers at the end
+    apb_check(ADDR_CTRL, 32'h0, "CTRL after the last frame");
+    apb_check(ADDR_STATUS, STATUS_RUNNING_NO_ERROR, "STATUS after the last frame (TAG_ERROR must be clear)");
+    apb_check(ADDR_WIDTH, case_width[new_case], "WIDTH after the last frame");
+    apb_check(ADDR_PENALTY, penalty_word(new_case) & penalty_mask, "PENALTY after the last frame");
+  endtask
+
   // Pick the release, the cases and the sequence, then run it
   task automatic run_test();
     bit loaded_old;
@@ -609,7 +674,7 @@ module commit_frame_tb;
         return;
       end
     endcase
-    if (test_name != "late_commit" && test_name != "early_commit") begin
+    if (test_name != "late_commit" && test_name != "early_commit" && test_name != "row_end_commit") begin
       report_error($sformatf("unknown test '%s'", test_name));
       return;
     end
@@ -643,7 +708,10 @@ module commit_frame_tb;
     // Write the next configuration into the shadow registers, with no COMMIT yet
     note($sformatf("write %s into the shadow registers", case_name[new_case]));
     write_shadow(new_case);
-    run_commit(test_name == "late_commit");
+    if (test_name == "row_end_commit")
+      run_row_end_commit();
+    else
+      run_commit(test_name == "late_commit");
   endtask
 
   // Main sequence
