@@ -24,3 +24,7 @@ release_1_2_first_hold,route,32.0,0,4.5,0,0,6971,39757,fa9b937
 release_1_2_first_recovery,route,32.1,0,4.5,0,0,6971,39757,0722ebf
 release_1_2_dev,route,23.7,0,5.0,0,0,6967,39711,84b8ce8
 release_1_2,signoff,23.7,0,5.0,0,0,6967,39711,43ce4e1
+dev_sequencer_1_2_first,route,25.0,0,2.7,0,0,6833,39516,9a72260
+dev_sequencer_1_0,signoff,38.9,0,3.5,0,0,7469,44779,81741ae
+dev_sequencer_1_2,signoff,38.6,0,2.5,0,0,6833,39521,81741ae
+dev_sequencer_1_1,signoff,35.2,0,2.5,0,0,7498,44995,fc3b179
