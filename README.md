@@ -209,6 +209,7 @@ The project needs these installed tools, used in place:
 | `make mutant-vectors` | regenerate the cases of the extra 1.1 bench runs in `tests/cases_mutants` |
 | `make signoff` | 1.0, 1.1 and 1.2 to GDS and views, the project's scripts on each final database, then the three `signoff` runs with `--record`, in one invocation; a project script run whose key has a row in `signoff/pending` may miss that row's limit alone without stopping it |
 | `python3 model/scenes.py` | regenerate the 1.0 bench vectors in `tests/cases` |
+| `python3 tests/commit_cases.py` | regenerate the cases of `commit_frame_tb` in `tests/cases_commit` from the patched 1.1 model, after `make eco-sources` |
 
 `.ci/run` installs what CI needs and calls `make ci`. A stage is redone only
 when the content of its inputs changes. `build/` is not committed; `views/`,
