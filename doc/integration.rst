@@ -3,7 +3,7 @@ Mokolo-SGM integration notes
 ==============================
 
 Mokolo-SGM is delivered as one flat ASAP7 hard block, ``mokolo_sgm``, of
-about 46,000 standard cells (45,595 in release 1.0) and seven SRAM macros.
+about 45,000 standard cells (44,779 in release 1.0) and seven SRAM macros.
 It routes its signals on M2 to M7 and uses M8 and M9 for its supply straps,
 whose M9 straps are its supply pins. These notes give you what the SoC needs
 to place, connect, time and start the block. The ports, streams and
@@ -17,8 +17,9 @@ tree, placement and routing that spend less power and area. Release 1.1 was
 made as a functional ECO on the routed layout of release 1.0. Sections
 Release 1.2 and Release 1.1 give what changes for the SoC with each. The
 other sections give the figures of release 1.0, from the run
-``release_1_0``, the sign-off of a clean rebuild of release 1.0, unless
-another run is named. Its record is kept with the other run records.
+``rebuild_sequencer``, the sign-off of a clean rebuild of releases 1.0, 1.1
+and 1.2, unless another run is named. Its record is kept with the other run
+records.
 
 Release 1.2
 ===========
@@ -38,20 +39,20 @@ timing that the SoC integrates against:
      - Release 1.1
      - Release 1.2
    * - ``clk`` latency at SS, mean over the flops, and skew
-     - 372.8 ps, 87.1 ps
-     - 268.4 ps, 67.5 ps
+     - 357.1 ps, 127.1 ps
+     - 272.8 ps, 61.2 ps
    * - ``clk`` latency at FF, mean over the flops, and skew
-     - 219.5 ps, 55.8 ps
-     - 164.3 ps, 49.0 ps
+     - 209.8 ps, 76.8 ps
+     - 168.5 ps, 50.1 ps
    * - ``pclk`` latency at SS, mean over the flops, and skew
-     - 138.9 ps, 20.3 ps
-     - 106.5 ps, 17.2 ps
+     - 137.4 ps, 19.8 ps
+     - 103.7 ps, 5.5 ps
    * - ``pclk`` latency at FF, mean over the flops, and skew
-     - 78.2 ps, 12.3 ps
-     - 60.5 ps, 8.3 ps
+     - 77.9 ps, 11.5 ps
+     - 59.6 ps, 4.0 ps
    * - SRAM clock pins at SS, min, mean and max
-     - 303 to 330 ps in 1.0 (estimates)
-     - 116.1, 172.3 and 201.4 ps (estimates)
+     - 292.5, 305.8 and 318.3 ps (estimates)
+     - 110.4, 169.7 and 205.7 ps (estimates)
    * - Committed abstract and timing models
      - ``views_1_1/``
      - ``views_1_2/``
@@ -60,19 +61,19 @@ timing that the SoC integrates against:
      - ``build/mokolo_sgm_1_2/views/``
    * - Scan chain order
      - that of 1.1
-     - new, along the 1.2 tree, 635 to 640 flops on each ``clk`` chain and
+     - new, along the 1.2 tree, 636 to 638 flops on each ``clk`` chain and
        136 on chain 15
 
 The latencies come from ``clock_trees.py`` on the final 1.2 database. Balance
 the SoC's tree to the 1.2 means when you integrate 1.2, because the ``clk``
-mean is about 104 ps shorter at SS than that of 1.1. The port budgets still
+mean is about 84 ps shorter at SS than that of 1.1. The port budgets still
 count from the mean arrival at the block's registers, so they keep their
 values, but the models of ``views_1_2/`` give the arcs against the new
 latency. Read them in place of the 1.1 models. Take the scan order from
 ``mokolo_sgm_scan_chains.tsv`` of the 1.2 views, since the flops sit in other
 places along each chain.
 
-The SRAMs are clocked ahead of the flops on a branch of their own, about 53
+The SRAMs are clocked ahead of the flops on a branch of their own, about 59
 ps at FF on the mean. That stays inside the block, and the SoC does not see
 it.
 
@@ -81,8 +82,9 @@ What stays
 
 These stay as they are for 1.1 and 1.0:
 
-* the die, the core and the outline, and the LEF, which is byte-identical to
-  that of 1.1, supply pins included,
+* the die, the core and the outline, and the pins and supply pins of the
+  LEF, which differs from that of 1.1 only in the top edge of its
+  obstructions (190.103 um in place of 190.211 um),
 * every pin's name, layer and position, and the port order of the module,
 * the port budgets, the drivers and loads that they assume, and the
   uncertainty (section Port timing),
@@ -99,9 +101,9 @@ The 1.2 sign-off holds the ports, pins, pin order and outline to the final
 Figures of release 1.2
 ----------------------
 
-The run ``release_1_2`` built and signed off the 1.2 database
-(``runs/release_1_2.rst``). The last column gives the figure of 1.1 from
-``release_1_1``.
+The run ``rebuild_sequencer`` built and signed off the 1.2 database
+(``runs/rebuild_sequencer.rst``). The last column gives the figure of 1.1
+from the same run.
 
 .. list-table::
    :header-rows: 1
@@ -112,51 +114,51 @@ The run ``release_1_2`` built and signed off the 1.2 database
      - Run
      - Release 1.1
    * - Standard cells in the final netlist
-     - 39,711
-     - ``release_1_2``
-     - 45,809
+     - 39,521
+     - ``rebuild_sequencer``
+     - 44,995
    * - Standard-cell area
-     - 6,967.2 um2
-     - ``release_1_2``
-     - 7,548.75 um2
+     - 6,833.4 um2
+     - ``rebuild_sequencer``
+     - 7,498.04 um2
    * - Flops on ``clk``, on ``pclk``
-     - 9,542, 136
-     - ``release_1_2``
-     - 9,542, 136
+     - 9,543, 136
+     - ``rebuild_sequencer``
+     - 9,543, 136
    * - Port skew of ``clk`` at SS
-     - 35.5 ps
-     - ``release_1_2``
-     - 33.0 ps
+     - 23.8 ps
+     - ``rebuild_sequencer``
+     - 31.7 ps
    * - Largest difference of the timing models from flat timing, SS and FF
-     - 4.32 ps, 2.01 ps
-     - ``release_1_2``
-     - 2.63 ps, 1.50 ps
+     - 4.35 ps, 1.99 ps
+     - ``rebuild_sequencer``
+     - 2.52 ps, 1.41 ps
    * - ``scan_en`` window on ``clk``, earliest (FF) and latest (SS)
-     - 31.7 ps before, 7.07 ns after
-     - ``release_1_2``
-     - 80.1 ps before, 6.70 ns after
+     - 13.5 ps before, 8.74 ns after
+     - ``rebuild_sequencer``
+     - 83.3 ps before, 6.65 ns after
    * - ``scan_en`` window on ``pclk``, earliest (FF) and latest (SS)
-     - 34.0 ps before, 9.17 ns after
-     - ``release_1_2``
-     - 6.3 ps before, 9.51 ns after
+     - 227.6 ps before, 9.07 ns after
+     - ``rebuild_sequencer``
+     - 14.2 ps before, 9.41 ns after
    * - Power at the workload, TT, and of it the SRAMs
-     - 95.8 mW, 77.8 mW
-     - ``release_1_2``
+     - 95.9 mW, 77.8 mW
+     - ``rebuild_sequencer``
      - 99.2 mW, 77.8 mW
    * - Static IR drop on ``VDD`` and ``VSS``
      - 1.69%, 1.60%
-     - ``release_1_2``
-     - 1.70%, 1.61%
+     - ``rebuild_sequencer``
+     - 1.71%, 1.61%
    * - Worst hold slack at FF inside the block
-     - 5.0 ps
-     - ``release_1_2``
-     - 3.2 ps
+     - 2.5 ps
+     - ``rebuild_sequencer``
+     - 2.5 ps
 
 The power check counts the SRAMs as for 1.0 and 1.1 (section Power), so the
-3.4 mW saved is all in the standard cells: 2.9 mW in the clock tree, 0.5 mW
-in the combinational cells. The ``clk`` skew of 67.5 ps at SS misses the
+3.3 mW saved is all in the standard cells: 2.9 mW in the clock tree, 0.4 mW
+in the combinational cells. The ``clk`` skew of 61.2 ps at SS misses the
 60 ps target of 1.2 and stays inside the block. The port skew, which the
-SoC's budgets rest on, is 35.5 ps against the 47.05 ps limit.
+SoC's budgets rest on, is 23.8 ps against the 47.05 ps limit.
 
 Release 1.1
 ===========
@@ -221,10 +223,10 @@ includes the same limits as that of 1.0.
 Figures of release 1.1
 ----------------------
 
-The ECO run ``eco_1_1`` builds the 1.1 database, and the sign-off run
-``release_1_1`` judges it: SIGNOFF PASS, with and without ``--release``
-(``runs/release_1_1.rst``). The last column names the section that gives the
-figure of 1.0.
+The run ``rebuild_sequencer`` built the 1.1 database with its ECO and signed
+it off: SIGNOFF PASS, with and without ``--release``
+(``runs/rebuild_sequencer.rst``). The last column names the section that
+gives the figure of 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -235,60 +237,60 @@ figure of 1.0.
      - Run
      - 1.0 figure in
    * - Standard cells in the final netlist
-     - 45,809
-     - ``eco_1_1``
+     - 44,995
+     - ``rebuild_sequencer``
      - the introduction
    * - Cells added by the ECO, 1.0 cells moved
-     - 214, 0
-     - ``eco_1_1``
+     - 216, 0
+     - ``rebuild_sequencer``
      -
    * - Flops on ``clk``, on ``pclk``
-     - 9,542, 136
-     - ``eco_1_1``
+     - 9,543, 136
+     - ``rebuild_sequencer``
      - Clock latency
    * - Flops on the ``clk`` chains, on chain 15
      - 635 to 640, 136
-     - ``eco_1_1``
+     - ``rebuild_sequencer``
      - Scan
    * - ``clk`` latency at SS, mean over the flops, and skew
-     - 372.8 ps, 87.1 ps
-     - ``release_1_1``
+     - 357.1 ps, 127.1 ps
+     - ``rebuild_sequencer``
      - Clock latency
    * - ``clk`` latency at FF, mean over the flops, and skew
-     - 219.5 ps, 55.8 ps
-     - ``release_1_1``
+     - 209.8 ps, 76.8 ps
+     - ``rebuild_sequencer``
      - Clock latency
    * - ``pclk`` latency at SS, mean over the flops, and skew
-     - 138.9 ps, 20.3 ps
-     - ``release_1_1``
+     - 137.4 ps, 19.8 ps
+     - ``rebuild_sequencer``
      - Clock latency
    * - ``pclk`` latency at FF, mean over the flops, and skew
-     - 78.2 ps, 12.3 ps
-     - ``release_1_1``
+     - 77.9 ps, 11.5 ps
+     - ``rebuild_sequencer``
      - Clock latency
    * - Largest difference of the timing models from flat timing, SS and FF
-     - 2.63 ps, 1.50 ps
-     - ``release_1_1``
+     - 2.52 ps, 1.41 ps
+     - ``rebuild_sequencer``
      - Timing models
    * - ``scan_en`` window on ``clk``, earliest (FF) and latest (SS)
-     - 80.1 ps before, 6.70 ns after
-     - ``release_1_1``
+     - 83.3 ps before, 6.65 ns after
+     - ``rebuild_sequencer``
      - Scan enable
    * - ``scan_en`` window on ``pclk``, earliest (FF) and latest (SS)
-     - 6.3 ps before, 9.51 ns after
-     - ``release_1_1``
+     - 14.2 ps before, 9.41 ns after
+     - ``rebuild_sequencer``
      - Scan enable
    * - Power at the workload, TT, and of it the SRAMs
      - 99.2 mW, 77.8 mW
-     - ``release_1_1``
+     - ``rebuild_sequencer``
      - Power
    * - Static IR drop on ``VDD`` and ``VSS``
-     - 1.70%, 1.61%
-     - ``release_1_1``
+     - 1.71%, 1.61%
+     - ``rebuild_sequencer``
      - Power
    * - Worst hold slack at FF inside the block
-     - 3.2 ps
-     - ``release_1_1``
+     - 2.5 ps
+     - ``rebuild_sequencer``
      - Known weaknesses
 
 Balance your clock tree to the 1.1 latencies when you integrate 1.1. The
@@ -372,27 +374,27 @@ the block. The SoC needs no constraint of its own between the two clocks.
 Clock latency
 -------------
 
-The ``clk`` tree reaches 9,530 flops, 6,739 of them behind 97 clock gates,
+The ``clk`` tree reaches 9,531 flops, 6,739 of them behind 97 clock gates,
 through 10 to 13 cells, and the clock pins of the seven SRAMs through 8 or 9.
 The SRAM clock pins hang on early branches of the register tree, so they are
 clocked before the flops. The ``pclk`` tree reaches 112 flops through 4 or 5
 cells. The table gives the latency of each tree, as the arrival of the rising
-edge at the clock pins midway between early and late arrival (``clock_trees.py``
-in ``release_1_0``). The clock pins are driven by a BUFx2_ASAP7_75t_R, as the
-constraints drive them, and that driver with the port wire accounts for 9 ps
-of the ``clk`` figures and 19 ps of the ``pclk`` figures at SS. Skew is the
-spread over the flops. The SRAM rows rest on the kit's typical SRAM views and
-are estimates.
+edge at the clock pins midway between early and late arrival
+(``clock_trees.py`` in ``rebuild_sequencer``). The clock pins are driven by a
+BUFx2_ASAP7_75t_R, as the constraints drive them, and that driver with the
+port wire accounts for 9 ps of the ``clk`` figures and 18 ps of the ``pclk``
+figures at SS. Skew is the spread over the flops. The SRAM rows rest on the
+kit's typical SRAM views and are estimates.
 
 =======  ======  =====  ======  ======  ======  ======
 Clock    Corner  Sinks  Min     Mean    Max     Skew
 =======  ======  =====  ======  ======  ======  ======
-clk      SS      flops  337 ps  371 ps  425 ps  87 ps
-clk      SS      SRAMs  303 ps  318 ps  330 ps
-clk      FF      flops  196 ps  219 ps  251 ps  56 ps
-clk      FF      SRAMs  177 ps  192 ps  201 ps
-pclk     SS      flops  130 ps  136 ps  147 ps  17 ps
-pclk     FF      flops  73 ps   77 ps   83 ps   9 ps
+clk      SS      flops  312 ps  357 ps  431 ps  119 ps
+clk      SS      SRAMs  293 ps  305 ps  315 ps
+clk      FF      flops  186 ps  210 ps  252 ps  66 ps
+clk      FF      SRAMs  169 ps  182 ps  188 ps
+pclk     SS      flops  130 ps  136 ps  148 ps  18 ps
+pclk     FF      flops  73 ps   77 ps   84 ps   10 ps
 =======  ======  =====  ======  ======  ======  ======
 
 Balance the SoC's clock tree to the block's ``clk`` and ``pclk`` pins with the
@@ -450,9 +452,9 @@ Each mode has two timing models at each corner. Read
 ``mokolo_sgm_MODE_CORNER.lib`` with ``read_liberty -max`` and
 ``mokolo_sgm_MODE_CORNER_early.lib`` with ``read_liberty -min``. A Liberty arc
 holds one delay, so the early model carries the faster clock-to-output delays
-that hold at the outputs needs. Its output arcs are up to 19.7 ps shorter than
-the late model's at SS and 10.1 ps at FF (``release_1_0``), so with the late
-model alone output hold reads about that much too optimistic.
+that hold at the outputs needs. Its output arcs are up to 21.2 ps shorter than
+the late model's at SS and 10.9 ps at FF (``rebuild_sequencer``), so with the
+late model alone output hold reads about that much too optimistic.
 
 Apply your OCV derates to the block instance as cell-delay derates
 (``set_timing_derate -cell_delay``). They scale the clock-to-output arcs as
@@ -464,7 +466,7 @@ that the derates take there.
 
 The models assume a BUFx2_ASAP7_75t_R on every input, ``clk`` and ``pclk``
 included. The check arcs are scalar, so each input's transition is fixed at
-the value that this driver gives (``clk`` 24.3 ps and ``pclk`` 45.5 ps, rising,
+the value that this driver gives (``clk`` 23.7 ps and ``pclk`` 44.4 ps, rising,
 late, at SS). Drive the pins with about these transitions. Output arcs are
 indexed by the load you put on the pin, and the models add no load of their
 own.
@@ -473,24 +475,24 @@ own.
 drivers, loads and budgets and compares each port group with flat timing of
 the final database. It also fails on any port that has a setup or hold check
 or a clock-to-output arc in flat timing and none in the model. In
-``release_1_0`` every group agreed within its bound (2.3 to 3.2 ps, derived
-from what the model can't hold). The largest difference was 2.6 ps at SS and
-1.5 ps at FF.
+``rebuild_sequencer`` every group agreed within its bound (2.2 to 3.2 ps,
+derived from what the model can't hold). The largest difference was 2.5 ps
+at SS and 1.4 ps at FF.
 
 =====  ======  ==========  ============  ===========  ===========  ==========
 Mode   Corner  Group       Setup, flat   Setup diff   Hold, flat   Hold diff
 =====  ======  ==========  ============  ===========  ===========  ==========
-func   SS      cost in     26.9 ps       +1.2 ps      77.2 ps      +0.1 ps
-func   SS      dsp out     296.0 ps      -0.2 ps      114.2 ps     +1.1 ps
-func   SS      apb in      1925.8 ps     +2.5 ps      35.6 ps      -0.4 ps
-func   SS      reset in    39.0 ps       +1.2 ps      42.8 ps      +0.1 ps
-func   SS      scan in     198.1 ps      +1.2 ps      15.4 ps      +0.1 ps
-func   FF      cost in     173.9 ps      +0.6 ps      13.9 ps      -0.1 ps
-func   FF      scan in     329.6 ps      +0.6 ps      6.4 ps       -0.2 ps
+func   SS      cost in     75.2 ps       +1.1 ps      35.5 ps      +0.2 ps
+func   SS      dsp out     282.1 ps      -0.2 ps      137.0 ps     +1.1 ps
+func   SS      apb in      1931.4 ps     +2.5 ps      33.1 ps      -0.4 ps
+func   SS      reset in    51.3 ps       +1.2 ps      30.0 ps      +0.2 ps
+func   SS      scan in     244.7 ps      +1.2 ps      3.3 ps       +0.1 ps
+func   FF      cost in     191.3 ps      +0.5 ps      2.2 ps       -0.1 ps
+func   FF      scan in     341.1 ps      +0.6 ps      3.4 ps       -0.1 ps
 =====  ======  ==========  ============  ===========  ===========  ==========
 
 The difference is the model's slack minus flat slack. The full table of both
-modes and every group is in the run record.
+modes and every group is in ``build/checks/model_check.txt`` of the run.
 
 What you constrain and what you don't
 -------------------------------------
@@ -526,30 +528,30 @@ scan flop and clock gate before the capture edge one period later, and its
 change must not reach them before the hold window of the last shift edge has
 closed. The same holds for the return from capture to shift. Counted from each
 clock's mean arrival at the block's registers, ``scan_en`` must reach the
-block's pin inside this window (``release_1_0``):
+block's pin inside this window (``rebuild_sequencer``):
 
 ========  ==========================  ======================
 Clock     Earliest                    Latest
 ========  ==========================  ======================
-``clk``   69 ps before the edge (FF)  6.73 ns after it (SS)
-``pclk``  8 ps before the edge (FF)   9.54 ns after it (SS)
+``clk``   63 ps before the edge (FF)  6.70 ns after it (SS)
+``pclk``  8 ps before the edge (FF)   9.46 ns after it (SS)
 ========  ==========================  ======================
 
 Any flop of the SoC on the same clock meets the earliest bound, since its
-clock-to-output delay alone exceeds it. The tree from the pin to the 9,642
-scan flops and 98 clock gates takes up to 3.16 ns at SS.
+clock-to-output delay alone exceeds it. The tree from the pin to the 9,643
+scan flops and 98 clock gates takes up to 3.14 ns at SS.
 
 Power
 =====
 
 The block's supply nets are ``VDD`` and ``VSS`` at 0.7 V nominal. At the
 workload of the bench (one frame at one pixel every 8 cycles, at TT) the block
-draws 99.2 mW (``release_1_0``, sign-off's ``power`` check). The table splits
-it as that check computed it. The figures come from the check's report
-(``build/signoff/mokolo_sgm/report.json`` of ``release_1_0``) and from its
-table of each instance's internal, switching and leakage power
-(``power/instances.tsv`` beside it). The ``--release`` run of
-``release_1_0`` gave the same figures.
+draws 99.2 mW (``rebuild_sequencer``, sign-off's ``power`` check). The table
+splits it as that check computed it. The figures come from the check's report
+(``build/signoff/mokolo_sgm/report.json`` of ``rebuild_sequencer``) and from
+its table of each instance's internal, switching and leakage power
+(``power/instances.tsv`` beside it). The ``--release`` run of 1.0 in
+``rebuild_sequencer`` gave the same total, 99.19 mW.
 
 .. list-table::
    :header-rows: 1
@@ -591,8 +593,8 @@ theirs in its place. The standard cells keep their 21.4 mW.
 
 Connect the SoC's bumps to the M9 straps of the block, one pair of straps on
 each bump column of 50 um. With its feed points on the M9 strap segments under
-the bump pads, the block's own static IR drop is 1.70% of the supply on
-``VDD`` and 1.61% on ``VSS`` (``release_1_0``), against the 3% that the
+the bump pads, the block's own static IR drop is 1.71% of the supply on
+``VDD`` and 1.61% on ``VSS`` (``rebuild_sequencer``), against the 3% that the
 specification gives the block from its feed points down. The drop of the SoC's
 bumps and grid above the feed points adds to it, so budget that share at the
 SoC level.
@@ -614,7 +616,7 @@ lists them all. Release 1.1 is built on the 1.0 layout with the same SRAM
 views, so they concern 1.1 as well, with the hold figure of 1.1 (section
 Release 1.1).
 
-* Hold at FF passes by 3.3 ps on the worst path inside the block, and
+* Hold at FF passes by 3.5 ps on the worst path inside the block, and
   every path through an SRAM rests on the kit's typical SRAM views.
 * The GDS holds the SRAMs as empty cells.
 * The timing models' check arcs are scalar. They hold for input transitions

@@ -28,3 +28,6 @@ dev_sequencer_1_2_first,route,25.0,0,2.7,0,0,6833,39516,9a72260
 dev_sequencer_1_0,signoff,38.9,0,3.5,0,0,7469,44779,81741ae
 dev_sequencer_1_2,signoff,38.6,0,2.5,0,0,6833,39521,81741ae
 dev_sequencer_1_1,signoff,35.2,0,2.5,0,0,7498,44995,fc3b179
+rebuild_sequencer_1_0,signoff,38.9,0,3.5,0,0,7469,44779,fc3b179
+rebuild_sequencer_1_1,signoff,35.2,0,2.5,0,0,7498,44995,fc3b179
+rebuild_sequencer_1_2,signoff,38.6,0,2.5,0,0,6833,39521,fc3b179
