@@ -20,8 +20,9 @@ fc3b179. Sign-off gave SIGNOFF PASS for all three with `--record` (30, 31 and
 sign-off does not check is missed: the `clk` skew at SS over the flops is
 61.2 ps against 60 ps (row `clock_skew_1_2` of `signoff/pending`), so 1.2 is
 not closed. 1.0 and 1.1 are signed off.** The figures below come from that
-run. The commits after fc3b179 add only its records, this README and the
-`runs/signoff.csv` rows, and change no input of a build stage. The repository
+run. The commits after fc3b179 add only the `runs/signoff.csv` rows of the run,
+run records, documents and the figure of the pending row, and change no input
+of a build stage or sign-off check. The repository
 carries no tags.
 
 | Release | Sources | Record | Verdict |
