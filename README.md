@@ -22,8 +22,7 @@ sign-off does not check is missed: the `clk` skew at SS over the flops is
 not closed. 1.0 and 1.1 are signed off.** The figures below come from that
 run. The commits after fc3b179 add only the `runs/signoff.csv` rows of the run,
 run records, documents and the figure of the pending row, and change no input
-of a build stage or sign-off check. The repository
-carries no tags.
+of a build stage or sign-off check. The repository carries no tags.
 
 | Release | Sources | Record | Verdict |
 |---|---|---|---|
@@ -37,8 +36,8 @@ next frame's first beats waited in the skid buffer behind a full output queue
 was taken ahead of that frame, which then ran with the new configuration
 (`tb/README.rst`, section Commit against a frame boundary). The sequencer is
 the same in every release, so all three were laid out again. The earlier
-signed-off layouts are those of `release_1_0`, `release_1_1` and
-`release_1_2`, whose records stay in `runs/`.
+layouts are those of `release_1_0`, `release_1_1` and `release_1_2`, whose
+records stay in `runs/`.
 
 ## Targets and results
 
