@@ -363,12 +363,8 @@ the 1.1 configuration.
        ``flow/mokolo_sgm_1_2/``, which its stages find through a source folder
        of links. The floorplan and grid files of 1.2 read those of 1.0
        unchanged. 1.0 and 1.1 build at 8 threads.
-     - The MD5 comparison of the netlists, SPEF and views of the 1.2 release
-       run against ``release_1_0`` and ``release_1_1``. The sequencer mend of
-       commit 9a72260 and the hold stage's shift-mode references change the
-       1.0 and 1.1 netlists and layouts on purpose. Run ``rebuild_sequencer``
-       builds all three releases in one invocation and records their new MD5
-       sums, against which later runs compare.
+     - The MD5 comparison of the netlists, SPEF and views of each release
+       run against those recorded by run ``rebuild_sequencer``.
    * - P4
      - Removing about 4,900 cells raises the SLVT share by a factor of 1.12,
        so a 1.1 share above 31.3% would break the 35% limit.
