@@ -112,6 +112,17 @@ plusargs = [
     "+test=early_commit +change=width +release=1.1",
     "+test=row_end_commit +change=penalty +release=1.1",
     "+test=row_end_commit +change=width +release=1.1",
+    "+test=input_gaps +change=penalty +release=1.1",
+    "+test=input_gaps +change=width +release=1.1",
+    "+test=free_window +edge=last_beat +change=penalty +release=1.1",
+    "+test=free_window +edge=first_beat +change=penalty +release=1.1",
+    "+test=free_window +edge=recovery +change=penalty +release=1.1",
+    "+test=recovery_commit +change=penalty +release=1.1",
+    "+test=recovery_commit +change=width +release=1.1",
+    "+test=core_reset_commit +change=penalty +release=1.1",
+    "+test=core_reset_commit +change=width +release=1.1",
+    "+test=apb_reset_commit +change=penalty +release=1.1",
+    "+test=apb_reset_commit +change=width +release=1.1",
 ]
 
 # a new implementation in the outline, with the pins of 1.1

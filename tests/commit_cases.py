@@ -49,6 +49,24 @@ CASES = (
 )
 
 
+@dataclass(frozen=True)
+class Derived:
+    name: str
+    source: str
+    frame: int
+    config_from: str
+    lost: tuple
+
+
+# B's beats under the committed values, for a COMMIT that may land on either side of B, and A with
+# chunk 3 of row 1, column 1, stripe 0 lost, so that the recovery ends the frame. A lost beat is
+# given as (row, stripe, column, chunk) within the frame.
+DERIVED = (
+    Derived("b_new_penalty", "old_w3", 1, "new_penalty", ()),
+    Derived("lost_beat_a", "old_w3", 0, "old_w3", ((1, 0, 1, 3),)),
+)
+
+
 def config_of(case):
     return model.Config(case.width, case.height, case.p1, case.p2, case.conf_min)
 
@@ -65,6 +83,10 @@ def write_lines(path, lines):
 def write_case(case, directory):
     config = config_of(case)
     beats = model.stream_beats(case_volumes(case), config)
+    return write_stream(config, beats, directory)
+
+
+def write_stream(config, beats, directory):
     stream = model.run_stream(beats, config)
     lines = [f"{config.width:08x} // width", f"{config.height:08x} // height", f"{config.p1:08x} // P1",
              f"{config.p2:08x} // P2", f"{len(beats):08x} // beats", f"{len(stream.results):08x} // results",
@@ -119,6 +141,32 @@ def check_width(old, new):
     print(f"B breaks its tags with W={new.width}, C with W={old.width}")
 
 
+def derived_beats(derived):
+    source = case_named(derived.source)
+    config = config_of(source)
+    beats = model.frame_beats(case_volumes(source)[derived.frame], config)
+    for index in sorted((model.beat_index(config, 0, *lost) for lost in derived.lost), reverse=True):
+        del beats[index]
+    return beats
+
+
+def case_named(name):
+    return next(case for case in CASES if case.name == name)
+
+
+def check_derived(derived, stream):
+    # A lost beat must cost results and end the frame with its recovery
+    if not derived.lost:
+        if stream.tag_error:
+            raise SystemExit(f"FAIL: {derived.name} breaks its tags")
+        return
+    source = case_named(derived.source)
+    if not stream.tag_error or stream.frame != 1 or stream.row != 0 or stream.discarding:
+        raise SystemExit(f"FAIL: the recovery of {derived.name} does not end its frame")
+    whole = 2 * source.width * source.height
+    print(f"{derived.name}: {whole - len(stream.results)} of {whole} results lost, the recovery ends the frame")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases of a commit against a frame boundary.")
     parser.add_argument("--model", type=Path, default=MODEL, help="folder of the release 1.1 model")
@@ -135,11 +183,20 @@ def main():
         print(f"{case.name}: W={case.width} H={case.height} P1={case.p1} P2={case.p2} CONF_MIN={case.conf_min}, "
               f"{len(beats)} beats, {len(stream.results)} results, {flagged} flagged", flush=True)
 
+    # write the cases derived from other cases' frames
+    for derived in DERIVED:
+        config = config_of(case_named(derived.config_from))
+        beats = derived_beats(derived)
+        stream = write_stream(config, beats, arguments.out / derived.name)[1]
+        print(f"{derived.name}: frame {derived.frame} of {derived.source} with the values of {derived.config_from}, "
+              f"{len(beats)} beats, {len(stream.results)} results", flush=True)
+        check_derived(derived, stream)
+
     # check that the frames tell the configurations apart
     old, penalty, width = CASES
     check_penalty(old, penalty)
     check_width(old, width)
-    print(f"wrote {len(CASES)} cases under {arguments.out}")
+    print(f"wrote {len(CASES) + len(DERIVED)} cases under {arguments.out}")
 
 
 if __name__ == "__main__":
