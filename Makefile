@@ -171,27 +171,6 @@ R12_TREE_LIMITS := --max-clock-cells 700 --no-dummy-loads --max-ocv-ps 34
 R12_SKEW_LIMIT  := --max-skew-ps 60
 R12_HOLD_LIMIT  := --max 1500
 
-# A run whose key has a row in signoff/pending may miss that row's limit without stopping
-# make signoff, since the row gives the miss and its figure. It passes only when the script's
-# own verdict counts one failure and that is its FAIL line for the limit, so a crash, a
-# missing report or any other failure still stops the build. The output is also kept in
-# build/pending/KEY.log.
-# $(1) key, $(2) script, $(3) start of the limit's FAIL text, $(4) command
-PENDING_LOGS := build/pending
-pending = mkdir -p $(PENDING_LOGS) && rm -f $(PENDING_LOGS)/$(1).status; \
-    { $(4); echo $$? > $(PENDING_LOGS)/$(1).status; } 2>&1 | tee $(PENDING_LOGS)/$(1).log; \
-    status=$$(cat $(PENDING_LOGS)/$(1).status 2>/dev/null); \
-    if [ "$$status" != 0 ]; then \
-        if [ "$$status" = 1 ] && grep -q '^$(1)[[:space:]]' signoff/pending \
-            && grep -q '^$(2): FAIL (1 failed' $(PENDING_LOGS)/$(1).log \
-            && grep -q '^$(2): FAIL: $(3)' $(PENDING_LOGS)/$(1).log; then \
-            echo "$(1): $(3) missed, and listed in signoff/pending"; \
-        else \
-            echo "$(1): FAIL: exit status $${status:-missing}, not the listed miss alone"; \
-            exit 1; \
-        fi; \
-    fi
-
 signoff-scripts-1-2: $(R12)/3_place.png $(R12)/6_final.odb $(R12)/6_final.png $(R12)/6_final_clock.png r12-views
 	$(PYTHON) scripts/check_floorplan.py --build $(R12)
 	$(PYTHON) scripts/check_floorplan.py --build $(R12) --scan-only $(R12)/6_final.odb --chains $(R12)/4_cts_scan_chains.tsv
@@ -201,8 +180,7 @@ signoff-scripts-1-2: $(R12)/3_place.png $(R12)/6_final.odb $(R12)/6_final.png $(
 	$(PYTHON) scripts/xprop_sim.py --build $(R12) --data-outputs
 	$(PYTHON) scripts/scan_shift.py --build $(R12) $(R12)/6_final.odb --chains $(R12_VIEWS)/$(DESIGN)_scan_chains.tsv
 	$(PYTHON) scripts/scan_en_timing.py --build $(R12)
-	$(PYTHON) scripts/clock_trees.py --build $(R12) $(R12_TREE_LIMITS)
-	$(call pending,clock_skew_1_2,clock_trees,clk skew at SS,$(PYTHON) scripts/clock_trees.py --build $(R12) --corners SS $(R12_SKEW_LIMIT) --report build/checks_1_2/clock_skew.txt)
+	$(PYTHON) scripts/clock_trees.py --build $(R12) $(R12_TREE_LIMITS) $(R12_SKEW_LIMIT)
 	$(PYTHON) scripts/hold_buffers.py --build $(R12) $(R12_HOLD_LIMIT)
 	$(PYTHON) scripts/model_check.py --build $(R12)
 

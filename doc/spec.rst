@@ -1066,6 +1066,13 @@ two rounds. The leaves keep their size, because resizing a leaf moves its
 siblings too. The trials that led to this plan are in the run record *Clock
 plan of release 1.2*.
 
+On the extracted wires the flops spread wider than on placement estimates, so
+the tree is trimmed once more after detailed routing, before hold is repaired
+on the routed wires. Each step resizes one cell by one size, on the path from
+the port to the latest flop (up) or to the earliest (down), choosing the cell
+that narrows the spread at SS most, and the trim stops at 52 ps. The 8 ps left
+to the target cover the reroute of the resized cells' nets and the hold repair.
+
 The targets over the ``clk`` flops, gated and ungated, are at most 700
 buffers and inverters, no dummy loads, a skew of at most 60 ps at SS, and an
 OCV cost on the worst setup path at SS below 1.1's 34 ps. The clock gates'

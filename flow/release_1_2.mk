@@ -42,20 +42,21 @@ $(R12)/1_synth.v: $(ECO)/1_synth.v | $(R12)/sources.stamp
 # One rule a stage: the stamp names every input, and the database moves into place when the
 # stage has passed.
 # $(1) stage, $(2) database, $(3) script, $(4) inputs besides the session's, $(5) the name
-# that the script writes, where it is not the database's
+# that the script writes, where it is not the database's, $(6) the log, where it is not
+# named after the database
 define r12_stage
 $(R12)/$(1).stamp: $(R12)/sources.stamp $(filter $(R12)/%,$(4)) FORCE
 	@$$(STAMP) $$@ $(4) $$(R12_OPEN) --setting threads=$$(R12_THREADS)
 
 $(R12)/$(2): $(R12)/$(1).stamp
-	$$(IN_R12) $$(R12_OPENROAD) -log ../$(basename $(2)).log $(3)
+	$$(IN_R12) $$(R12_OPENROAD) -log ../$(or $(6),$(basename $(2)).log) $(3)
 	mv $(R12)/$(or $(5),$(2)).tmp $$@
 endef
 
 $(eval $(call r12_stage,floorplan,2_floorplan.odb,flow/lib/floorplan.tcl,$(R12)/1_synth.v flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/ir.tcl flow/lib/checks.tcl $(R12_FLOW)/floorplan.tcl $(R12_FLOW)/power.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/power.tcl))
 $(eval $(call r12_stage,place,3_place.odb,flow/lib/place.tcl,$(R12)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/reports.tcl))
 $(eval $(call r12_stage,cts,4_cts.odb,flow/lib/cts.tcl,$(R12)/3_place.odb $(R12)/scan_chains.tsv $(FIGURES) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl $(R12_FLOW)/clock.tcl))
-$(eval $(call r12_stage,recovery,5_route.odb,flow/$(DESIGN)/recovery.tcl,$(R12)/5_route_hold.odb $(FIGURES) $(R12_FLOW)/recovery.tcl))
+$(eval $(call r12_stage,recovery,5_route.odb,flow/$(DESIGN)/recovery.tcl,$(R12)/5_route_hold.odb $(FIGURES) $(R12_FLOW)/recovery.tcl,,5_route_recovery.log))
 $(eval $(call r12_stage,final,6_final.odb,flow/lib/finish.tcl,$(R12)/5_route.odb flow/lib/checks.tcl flow/lib/finish.tcl scripts/stream_gds.py))
 
 $(R12)/scan_chains.tsv: $(R12)/3_place.odb ;
@@ -74,7 +75,7 @@ $(R12)/5_route_detailed.spef: $(R12)/5_route_detailed.odb ;
 # old extraction is removed first, so that the recovery never reads one of an earlier run.
 $(R12)/hold.stamp: $(R12)/sources.stamp $(R12)/5_route_detailed.odb FORCE
 	@$(STAMP) $@ $(R12)/5_route_detailed.odb $(R12)/5_route_detailed.spef $(FIGURES) flow/lib/hold_eco.tcl \
-	    $(R12_OPEN) --setting threads=$(R12_THREADS)
+	    $(R12_FLOW)/clock_trim.tcl $(R12_OPEN) --setting threads=$(R12_THREADS)
 
 $(R12)/5_route_hold.odb: $(R12)/hold.stamp
 	rm -f $(R12)/5_route.spef

@@ -148,13 +148,11 @@ command = "python3 scripts/hold_buffers.py --build build/mokolo_sgm_1_2 --max 15
 says = "FAIL: total hold buffers"
 needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef", "build/mokolo_sgm_1_2/6_final.odb", "build/mokolo_sgm_1_2/6_final.spef"]
 
-# The command is make signoff's run with every tree limit but the skew. The skew limit
-# has a run of its own under signoff/pending row clock_skew_1_2, and the 1.2 layout's own
-# miss shows it failing.
+# the command of make signoff, with every tree limit
 [[fault]]
 name = "layout_1_1_as_1_2_clock_trees"
 build = "tclsh tests/faults/layout_1_1_as_1_2.tcl"
-command = "python3 scripts/clock_trees.py --build build/mokolo_sgm_1_2 --max-clock-cells 700 --no-dummy-loads --max-ocv-ps 34"
+command = "python3 scripts/clock_trees.py --build build/mokolo_sgm_1_2 --max-clock-cells 700 --no-dummy-loads --max-ocv-ps 34 --max-skew-ps 60"
 says = "FAIL: clk buffers and inverters"
 needs = ["build/mokolo_sgm_1_1/6_final.odb", "build/mokolo_sgm_1_1/6_final.spef", "build/mokolo_sgm_1_2/6_final.odb", "build/mokolo_sgm_1_2/6_final.spef"]
 

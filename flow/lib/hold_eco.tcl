@@ -61,6 +61,25 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 
+# Note each cell's place and master, so that the nets of every new, moved or resized cell
+# route again.
+set block [ord::get_db_block]
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# trim the clock tree where the design has a trim script
+# The trim comes before hold is timed, so that the hold repair sees the trimmed tree.
+set trim_script flow/$::env(DESIGN)/clock_trim.tcl
+set trim [file exists $trim_script]
+set trimmed 0
+if {$trim} {
+    source $trim_script
+    global_route -start_incremental
+    set trimmed [trim_clock_tree $out/5_route_clock_trim.rpt]
+}
+
 # time input hold from the shift mode's reference registers
 # With scan_en at 1 every clock gate is open, so OpenSTA clocks only the ungated registers,
 # and the shift constraints count the input budgets from the register nearest those
@@ -117,17 +136,14 @@ set capacitance_misses [sta::max_capacitance_violation_count]
 progress [format "hold on the routed wires %.1f ps at FF, %.1f ps at SS" $hold_ff $hold_ss]
 progress "$slew_misses slew and $capacitance_misses capacitance misses on the routed wires"
 
-if {$hold_ff >= 0 && $hold_ss >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+if {!$trim && $hold_ff >= 0 && $hold_ss >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
     write_db $out/5_route.odb.tmp
     progress "no hold miss, database written unchanged"
 } else {
-    # repair hold and note the cells that moved
-    set block [ord::get_db_block]
-    set places [dict create]
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    # repair hold
+    if {!$trim} {
+        global_route -start_incremental
     }
-    global_route -start_incremental
 
     # upsize the drivers of nets over the slew or capacitance limit
     # The global routes had 15% in hand, but a 40-load net of the top path came out of
@@ -190,6 +206,10 @@ if {$hold_ff >= 0 && $hold_ss >= 0 && $slew_misses == 0 && $capacitance_misses =
     set slew_misses [sta::max_slew_violation_count]
     set capacitance_misses [sta::max_capacitance_violation_count]
     progress "$slew_misses slew and $capacitance_misses capacitance misses after the repair"
-    stage_figures 5_route [dict create drc_violations $violations rerouted_nets [dict size $touched] \
+    set figures [dict create drc_violations $violations rerouted_nets [dict size $touched] \
         slew_misses $slew_misses capacitance_misses $capacitance_misses]
+    if {$trim} {
+        dict set figures clock_cells_trimmed $trimmed
+    }
+    stage_figures 5_route $figures
 }

@@ -113,7 +113,7 @@ chose it.
 | Floorplan, placement | `r12-place` | the 1.0 stages on the synthesized 1.1 netlist |
 | Clock tree | `r12-cts` | `flow/mokolo_sgm_1_2/clock.tcl`: the designed `clk` and `pclk` trees, the SRAM branch, scan order along the tree, setup and hold repair |
 | Route | `r12-route` | global route with setup repair to 10 ps, detailed route, extraction |
-| Hold, recovery, final | `r12-final` | hold repair on the routed wires, with every input also timed from the shift mode's reference registers, threshold recovery (`recovery.tcl`), fill, GDS, the layout and clock-tree pictures |
+| Hold, recovery, final | `r12-final` | a trim of the `clk` tree on the extracted wires (`clock_trim.tcl`), hold repair on the routed wires, with every input also timed from the shift mode's reference registers, threshold recovery (`recovery.tcl`), fill, GDS, the layout and clock-tree pictures |
 | Views | `r12-views` | the hand-off views of 1.2, committed in `views_1_2/` |
 
 ## What is closed and what is open
@@ -171,7 +171,7 @@ Open, each named in the run records:
   routed timing report differs from the repair stage's at the input ports;
   the repair stage and sign-off time the extracted wires.
 - The 1.2 recovery moves cells between thresholds only and does not downsize
-  them, and it writes its log over the route stage's (`5_route.log`).
+  them.
 - The 1.1 vectors are in `tests/cases_1_1`, because the frozen 1.0 model test
   holds `tests/cases` to exactly the 1.0 cases.
 
