@@ -37,16 +37,16 @@ mokolo_sgm_1_2,bench_cycles,16690
 mokolo_sgm_1_2,bench_cycles_per_pixel,8
 mokolo_sgm_1_2,bench_workload_from_ns,206.6
 mokolo_sgm_1_2,bench_workload_to_ns,15623
-mokolo_sgm_1_2,cell_area_um2,6833.35
+mokolo_sgm_1_2,cell_area_um2,6833.51
 mokolo_sgm_1_2,core_area_um2,44498.2
 mokolo_sgm_1_2,die_area_um2,45419.6
 mokolo_sgm_1_2,excepted_endpoints,208
 mokolo_sgm_1_2,exceptions,14
-mokolo_sgm_1_2,hold_slack_ns,0.002469
+mokolo_sgm_1_2,hold_slack_ns,0.003079
 mokolo_sgm_1_2,max_delays_ns,0.941
 mokolo_sgm_1_2,period_ns,0.941
-mokolo_sgm_1_2,power_mw,95.93
-mokolo_sgm_1_2,setup_slack_ns,0.038637
+mokolo_sgm_1_2,power_mw,95.9319
+mokolo_sgm_1_2,setup_slack_ns,0.038755
 mokolo_sgm_1_2,synth_cells,36936
 mokolo_sgm_1_2,timed_endpoints,42308
-mokolo_sgm_1_2,wire_length_um,371607
+mokolo_sgm_1_2,wire_length_um,371609
