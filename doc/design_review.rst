@@ -341,9 +341,9 @@ the 1.1 configuration.
        hold misses by class before repair, recorded in the run record *Clock
        plan of release 1.2*. ``hold_buffers.py`` and ``clock_trees.py`` with
        the clock-plan limits on the final 1.2 database. In run
-       ``release_1_2`` the SRAMs lead the flops by 32 to 94 ps at FF and no
-       SRAM input misses hold, but the ``clk`` skew at SS is 67.5 ps against
-       60 ps, which stands in ``signoff/pending``.
+       ``release_trim``, with the tree trimmed on the routed wires, the
+       ``clk`` skew at SS is 51.5 ps against 60 ps and the SRAM clock pins
+       arrive 110.4 to 205.7 ps at SS.
    * - P2
      - The flops that capture the 1,568 SRAM read bits are clocked the offset
        after the macros. A buffer on each would be six times what the 1,500

@@ -18,7 +18,8 @@ made as a functional ECO on the routed layout of release 1.0. Sections
 Release 1.2 and Release 1.1 give what changes for the SoC with each. The
 other sections give the figures of release 1.0, from the run
 ``rebuild_sequencer``, the sign-off of a clean rebuild of releases 1.0, 1.1
-and 1.2, unless another run is named. Its record is kept with the other run
+and 1.2, unless another run is named. The later run ``release_trim`` rebuilt
+1.0 and 1.1 with the same netlists and changed only the 1.2 layout. Its record is kept with the other run
 records.
 
 Release 1.2
@@ -40,10 +41,10 @@ timing that the SoC integrates against:
      - Release 1.2
    * - ``clk`` latency at SS, mean over the flops, and skew
      - 357.1 ps, 127.1 ps
-     - 272.8 ps, 61.2 ps
+     - 272.5 ps, 51.5 ps
    * - ``clk`` latency at FF, mean over the flops, and skew
      - 209.8 ps, 76.8 ps
-     - 168.5 ps, 50.1 ps
+     - 168.5 ps, 46.4 ps
    * - ``pclk`` latency at SS, mean over the flops, and skew
      - 137.4 ps, 19.8 ps
      - 103.7 ps, 5.5 ps
@@ -101,9 +102,10 @@ The 1.2 sign-off holds the ports, pins, pin order and outline to the final
 Figures of release 1.2
 ----------------------
 
-The run ``rebuild_sequencer`` built and signed off the 1.2 database
-(``runs/rebuild_sequencer.rst``). The last column gives the figure of 1.1
-from the same run.
+The run ``release_trim`` built and signed off the 1.2 database with its
+trimmed clock tree (``runs/release_trim.rst``). Rows that name
+``rebuild_sequencer`` were not read again from ``release_trim``. The last
+column gives the figure of 1.1, whose layout is the same in both runs.
 
 .. list-table::
    :header-rows: 1
@@ -114,24 +116,24 @@ from the same run.
      - Run
      - Release 1.1
    * - Standard cells in the final netlist
-     - 39,521
-     - ``rebuild_sequencer``
+     - 39,522
+     - ``release_trim``
      - 44,995
    * - Standard-cell area
-     - 6,833.4 um2
-     - ``rebuild_sequencer``
+     - 6,833.5 um2
+     - ``release_trim``
      - 7,498.04 um2
    * - Flops on ``clk``, on ``pclk``
      - 9,543, 136
      - ``rebuild_sequencer``
      - 9,543, 136
    * - Port skew of ``clk`` at SS
-     - 23.8 ps
-     - ``rebuild_sequencer``
+     - 23.1 ps
+     - ``release_trim``
      - 31.7 ps
    * - Largest difference of the timing models from flat timing, SS and FF
      - 4.35 ps, 1.99 ps
-     - ``rebuild_sequencer``
+     - ``release_trim``
      - 2.52 ps, 1.41 ps
    * - ``scan_en`` window on ``clk``, earliest (FF) and latest (SS)
      - 13.5 ps before, 8.74 ns after
@@ -143,22 +145,22 @@ from the same run.
      - 14.2 ps before, 9.41 ns after
    * - Power at the workload, TT, and of it the SRAMs
      - 95.9 mW, 77.8 mW
-     - ``rebuild_sequencer``
+     - ``release_trim``
      - 99.2 mW, 77.8 mW
    * - Static IR drop on ``VDD`` and ``VSS``
      - 1.69%, 1.60%
      - ``rebuild_sequencer``
      - 1.71%, 1.61%
    * - Worst hold slack at FF inside the block
-     - 2.5 ps
-     - ``rebuild_sequencer``
+     - 3.1 ps
+     - ``release_trim``
      - 2.5 ps
 
 The power check counts the SRAMs as for 1.0 and 1.1 (section Power), so the
 3.3 mW saved is all in the standard cells: 2.9 mW in the clock tree, 0.4 mW
-in the combinational cells. The ``clk`` skew of 61.2 ps at SS misses the
+in the combinational cells. The ``clk`` skew of 51.5 ps at SS meets the
 60 ps target of 1.2 and stays inside the block. The port skew, which the
-SoC's budgets rest on, is 23.8 ps against the 47.05 ps limit.
+SoC's budgets rest on, is 23.1 ps against the 47.05 ps limit.
 
 Release 1.1
 ===========

@@ -158,3 +158,6 @@ SS) and the latest ``u_path_top_right.u_rf.entry[969]_reg`` (300.4 ps). The
 gate moves of T7 were judged on placement wires, so the next trial should
 judge them on the global routes and hold the skew target there. That trial
 was not run.
+
+The tree was later trimmed on the routed wires instead (run record *Clock
+trim of release 1.2*).

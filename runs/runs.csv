@@ -31,3 +31,8 @@ dev_sequencer_1_1,signoff,35.2,0,2.5,0,0,7498,44995,fc3b179
 rebuild_sequencer_1_0,signoff,38.9,0,3.5,0,0,7469,44779,fc3b179
 rebuild_sequencer_1_1,signoff,35.2,0,2.5,0,0,7498,44995,fc3b179
 rebuild_sequencer_1_2,signoff,38.6,0,2.5,0,0,6833,39521,fc3b179
+dev_trim_first_1_2,signoff,38.3,0,2.6,0,0,6833,39521,ce0a298+
+dev_trim_1_2,hold,41.6,0,3.1,0,0,6834,39522,615bb53
+release_trim_1_0,signoff,38.9,0,3.5,0,0,7469,44779,615bb53
+release_trim_1_1,signoff,35.2,0,2.5,0,0,7498,44995,615bb53
+release_trim_1_2,signoff,38.8,0,3.1,0,0,6834,39522,615bb53

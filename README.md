@@ -11,58 +11,57 @@ flag in `dsp_data[7]`, set when a pixel's confidence is below CONF_MIN
 block with six 256x256 and one 256x32 SRAM at 941 ps (1.06 GHz) at the SS
 corner.
 
-![Routed mokolo_sgm, release 1.2 (run rebuild_sequencer)](runs/rebuild_sequencer.png)
+![Routed mokolo_sgm, release 1.2 (run release_trim)](runs/release_trim.png)
 
 **Status: releases 1.0, 1.1 and 1.2 are built and signed off in run
-`rebuild_sequencer`, one `make signoff` in a clean clone of fc3b179.
-Sign-off gave SIGNOFF PASS for all three with `--record` (30, 31 and 31 passed) and with `--release` (31, 32 and 32 passed). One target of 1.2 that
-sign-off does not check is missed: the `clk` skew at SS over the flops is
-61.2 ps against 60 ps (row `clock_skew_1_2` of `signoff/pending`), so 1.2 is
-not closed. 1.0 and 1.1 are signed off.** The figures below come from that
-run. The commits after fc3b179 add only the `runs/signoff.csv` rows of the run,
-run records, documents and the figure of the pending row, and change no input
-of a build stage or sign-off check. The repository carries no tags.
+`release_trim`, one `make signoff` in a clean clone of 615bb53. Sign-off gave
+SIGNOFF PASS for all three with `--record` (30, 31 and 31 passed) and with
+`--release` (31, 32 and 32 passed), and every project script passed on each
+final database, so every target below is met.** The figures below come from
+that run. The commits after 615bb53 add only the `runs/signoff.csv` rows of the
+run, run records and documents, and change no input of a build stage or
+sign-off check. The repository carries no tags.
 
 | Release | Sources | Record | Verdict |
 |---|---|---|---|
-| 1.2 | one `make signoff` in a clean clone of fc3b179; `--release` at 3340631 on the same build | `runs/rebuild_sequencer.rst`; first builds in `runs/dev_sequencer.rst`; tree trials in `runs/clock_plan_1_2.rst`, recovery in `runs/recovery_1_2.rst` | SIGNOFF PASS with `--record` (31 passed) and with `--release` (32 passed); `clk` skew target missed (`signoff/pending`) |
-| 1.1 | the same run; the ECO of `runs/eco_1_1.rst` on the new 1.0 database | `runs/rebuild_sequencer.rst` | SIGNOFF PASS with `--record` (31 passed) and with `--release` (32 passed) |
-| 1.0 | the same run | `runs/rebuild_sequencer.rst` | SIGNOFF PASS with `--record` (30 passed) and with `--release` (31 passed) |
+| 1.2 | one `make signoff` in a clean clone of 615bb53; `--release` at ae01ef3 on the same build | `runs/release_trim.rst`; clock trim in `runs/clock_trim_1_2.rst`, tree trials in `runs/clock_plan_1_2.rst`, recovery in `runs/recovery_1_2.rst` | SIGNOFF PASS with `--record` (31 passed) and with `--release` (32 passed) |
+| 1.1 | the same run; the ECO of `runs/eco_1_1.rst` on the 1.0 database | `runs/release_trim.rst` | SIGNOFF PASS with `--record` (31 passed) and with `--release` (32 passed) |
+| 1.0 | the same run | `runs/release_trim.rst` | SIGNOFF PASS with `--record` (30 passed) and with `--release` (31 passed) |
 
 ## Targets and results
 
 | Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty, extracted | 941 ps, slack >= 0 | +38.6 ps (func); +751.4 ps (shift, 10 ns); TNS 0 | +35.2 ps (func); +696.4 ps (shift, 10 ns); TNS 0 | +38.9 ps (func); +772.3 ps (shift, 10 ns); TNS 0 |
-| Hold at SS and FF, extracted | slack >= 0 | +7.5 and +2.5 ps in both modes | +5.7 and +2.5 ps in both modes | +5.7 and +3.5 ps in both modes |
-| Port skew at SS | 5% of the period (47.05 ps) | 23.8 ps | 31.7 ps | 31.9 ps |
+| Setup at SS, 5% OCV, 28 ps uncertainty, extracted | 941 ps, slack >= 0 | +38.8 ps (func); +751.4 ps (shift, 10 ns); TNS 0 | +35.2 ps (func); +696.4 ps (shift, 10 ns); TNS 0 | +38.9 ps (func); +772.3 ps (shift, 10 ns); TNS 0 |
+| Hold at SS and FF, extracted | slack >= 0 | +7.5 and +3.1 ps in both modes | +5.7 and +2.5 ps in both modes | +5.7 and +3.5 ps in both modes |
+| Port skew at SS | 5% of the period (47.05 ps) | 23.1 ps | 31.7 ps | 31.9 ps |
 | Clock slew at TT | 60 ps | 47.2 ps | 56.4 ps | 47.5 ps |
-| Clock latency at SS (mean, flops; `clock_trees.py`) | none; given to the SoC | `clk` 272.8 ps, skew 61.2 ps; `pclk` 103.7 ps, skew 5.5 ps | `clk` 357.1 ps, skew 127.1 ps; `pclk` 137.4 ps, skew 19.8 ps | `clk` 356.9 ps, skew 118.9 ps; `pclk` 135.5 ps, skew 17.9 ps |
+| Clock latency at SS (mean, flops; `clock_trees.py`) | none; given to the SoC | `clk` 272.5 ps, skew 51.5 ps; `pclk` 103.7 ps, skew 5.5 ps | `clk` 357.1 ps, skew 127.1 ps; `pclk` 137.4 ps, skew 19.8 ps | `clk` 356.9 ps, skew 118.9 ps; `pclk` 135.5 ps, skew 17.9 ps |
 | Throughput | 8 cycles per pixel | 8.00 (`bench_cycles_per_pixel`) | 8.00 | 8.00 |
 | Bit-exact against the model | every result | 12 of 12 bench runs pass on the RTL and on the synthesized and final netlists | 12 of 12, likewise | 10 of 10, likewise |
-| COMMIT against a frame boundary | as *Mokolo-SGM interface*, Where requests meet | 6 of 6 runs of `commit_frame_tb` (coverage and mutants) | 6 of 6 | 6 of 6 |
+| COMMIT against a frame boundary | as *Mokolo-SGM interface*, Where requests meet | 17 of 17 runs of `commit_frame_tb` (coverage and mutants) | 17 of 17 | 17 of 17 |
 | RTL against the netlists | every register | `rtl` and `equiv` pass | `rtl` and `equiv` pass | `rtl` and `equiv` pass |
 | Mutants caught | 85% of all, 70% of control (26 of 30, 14 of 20) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Cells | about 50,000; synthesized at most 75,000 | 36,936 at synthesis (the 1.1 netlist); 39,521 placed | 36,936 at synthesis; 44,995 placed | 36,603 at synthesis; 44,779 placed |
+| Cells | about 50,000; synthesized at most 75,000 | 36,936 at synthesis (the 1.1 netlist); 39,522 placed | 36,936 at synthesis; 44,995 placed | 36,603 at synthesis; 44,779 placed |
 | ECO size | added within 480 (twice the estimate), moved 0, rerouted within 400 |  | 216 added, 0 moved, 0 removed, 0 resized, 373 nets rerouted (`frozen`, `goals`) |  |
 | Kept from 1.0 | ports, pins, pin order, outline, placement | ports, pins, pin order, outline kept from 1.1 (`frozen`); macro places, grid, M8 and M9 straps and feed points as in 1.0 | `frozen` passes: ports, pins, pin order, outline and placement of every 1.0 cell |  |
 | Outline, aspect ratio | die area at most 45,420 um2; 1:1 to 1.6:1 | unchanged | unchanged | die 237.60 x 191.16 um (45,419.6 um2), aspect 1.24 |
-| SLVT share, final netlist (`slvt_share.py`) | at most 35% of cells | 0.2% (61 cells) | 4.6% | 4.6% |
+| SLVT share, final netlist (`slvt_share.py`) | at most 35% of cells | 0.2% (60 cells) | 4.6% | 4.6% |
 | Static IR drop, worst rail, fed under the bump pads | at most 3% | 1.69% at 95.9 mW | 1.71% at 99.2 mW | 1.71% at 99.2 mW |
 | Power at the workload, TT | estimate | 95.93 mW: clock 3.28, sequential 8.52, combinational 6.31, SRAMs 77.83 | 99.21 mW: clock 6.21, sequential 8.52, combinational 6.66, SRAMs 77.82 | 99.19 mW: clock 6.20, sequential 8.51, combinational 6.66, SRAMs 77.82 |
 | DRC, LVS, routing | clean | pass | pass | pass |
 | Register file behind clock gates (`rf_report.py`) | at least 90% | 97.9% (4,184 flops, 1,525.1 um2, 28 gates) | 97.9% | 97.9% |
-| Register-file read-path slack at SS over both read ports, final database | slack >= 0 | +42.7 ps (lookup; window +154.6 ps) | +38.8 ps (lookup; window +173.4 ps) | +39.4 ps (lookup; window +173.5 ps) |
+| Register-file read-path slack at SS over both read ports, final database | slack >= 0 | +41.5 ps (lookup; window +154.6 ps) | +38.8 ps (lookup; window +173.4 ps) | +39.4 ps (lookup; window +173.5 ps) |
 | Horizontal loop (`loop_depth.py`) | at most 9 cycles | 7 register stages | 7 register stages | 7 register stages |
-| `scan_en` at the shift period (`scan_en_timing.py`) | slack >= 0 | hold +23.9 / +13.5 ps (`clk`, SS / FF), +389.3 / +227.6 ps (`pclk`) | hold +163.2 / +83.3 ps (`clk`), +30.8 / +14.2 ps (`pclk`) | hold +131.0 / +62.6 ps (`clk`), +23.5 / +8.1 ps (`pclk`) |
+| `scan_en` at the shift period (`scan_en_timing.py`) | slack >= 0 | hold +23.5 / +13.8 ps (`clk`, SS / FF), +389.5 / +227.7 ps (`pclk`) | hold +163.2 / +83.3 ps (`clk`), +30.8 / +14.2 ps (`pclk`) | hold +131.0 / +62.6 ps (`clk`), +23.5 / +8.1 ps (`pclk`) |
 | Timing models against flat timing (`model_check.py`) | every port's arcs present; each group within its derived bound | 4.35 ps at SS, 1.99 ps at FF | 2.52 ps at SS, 1.41 ps at FF | 2.52 ps at SS, 1.42 ps at FF |
 | X after reset (`xprop_sim.py`) | no control output unknown | none, and no result or APB read word unknown | none, likewise | none |
-| Standard-cell area | 1.2: at most 7,200 um2 | 6,833.4 um2 (`goals`) | 7,498.0 um2 | 7,469.5 um2 |
+| Standard-cell area | 1.2: at most 7,200 um2 | 6,833.5 um2 (`goals`) | 7,498.0 um2 | 7,469.5 um2 |
 | `clk` buffers and inverters, dummy loads (`clock_trees.py`) | 1.2: at most 700, none | 547, 0 | 1,383, 902 | 1,383, 902 |
-| `clk` skew at SS over the flops | 1.2: at most 60 ps | **61.2 ps, missed** (`signoff/pending`) | 127.1 ps | 118.9 ps |
-| OCV cost on the worst setup path at SS | 1.2: below 34 ps | 24.64 ps | | |
-| Hold buffers (`hold_buffers.py`) | 1.2: at most 1,500 | 997: 540 SRAM inputs, 22 SRAM outputs, 173 scan, 194 flop to flop, 68 ports | | |
+| `clk` skew at SS over the flops | 1.2: at most 60 ps | 51.5 ps | 127.1 ps | 118.9 ps |
+| OCV cost on the worst setup path at SS | 1.2: below 34 ps | 24.61 ps | | |
+| Hold buffers (`hold_buffers.py`) | 1.2: at most 1,500 | 998: 540 SRAM inputs, 22 SRAM outputs, 173 scan, 195 flop to flop, 68 ports | | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, with and without `--release` | SIGNOFF PASS, with and without `--release` | SIGNOFF PASS, with and without `--release` |
 
 The power figures count the SRAMs as sign-off's `power` check does: their
@@ -129,10 +128,7 @@ three final databases; and the sign-off of the three releases in one run.
 placement.
 
 Open, each named in the run records:
-- Release 1.2 misses its `clk` skew target by 1.2 ps (61.2 ps at SS against
-  60 ps, `signoff/pending`). The cause of the spread on the routed tree was
-  not traced.
-- Hold at FF passes by 2.5 ps in 1.1 and 1.2 and by 3.5 ps in 1.0, and every
+- Hold at FF passes by 3.1 ps in 1.2, 2.5 ps in 1.1 and 3.5 ps in 1.0, and every
   path through an SRAM rests on the kit's typical SRAM views, derated by 10%.
   Every figure through an SRAM is an estimate.
 - The kit ships no SRAM layout, so the GDS holds the SRAMs as empty cells.
@@ -151,9 +147,11 @@ Open, each named in the run records:
   run in the coverage and mutants checks, not in `bench` or `gatesim`, and do
   not bind at a `--release` run. The fault that checks `commit_frame_tb` runs
   the coverage check as its command, since a failing extra bench stops that
-  check with an error. The bench does not try requests inside the free window,
-  a COMMIT against a tag-error recovery or a reset at a frame boundary, or
-  input gaps.
+  check with an error. Its 17 runs leave out a width change inside the free
+  window, a recovery whose lost beat is the last row end, a CTRL write in the
+  first cycle after `rst_n`, a reset at the cycle in which the core takes a
+  commit, and frames of other sizes (`tb/README.rst`, section Commit against a
+  frame boundary).
 - Four mutant survivors of the default draw in each release (7, 10, 96 and
   98) change nothing at the ports (`tb/README.rst`). Of the 80 survivors in
   the 1.0 logic of the seed draws on 1.1, the extra mutant-case runs catch 16,
@@ -196,7 +194,7 @@ The project needs these installed tools, used in place:
 | `make r12-place`, `r12-cts`, `r12-route`, `r12-final`, `r12-views` | release 1.2 from the synthesized 1.1 netlist, stage by stage, and its views |
 | `make eco-vectors` | regenerate the 1.1 bench vectors in `tests/cases_1_1` from the patched model |
 | `make mutant-vectors` | regenerate the cases of the extra 1.1 bench runs in `tests/cases_mutants` |
-| `make signoff` | 1.0, 1.1 and 1.2 to GDS and views, the project's scripts on each final database, then the three `signoff` runs with `--record`, in one invocation; a project script run whose key has a row in `signoff/pending` may miss that row's limit alone without stopping it |
+| `make signoff` | 1.0, 1.1 and 1.2 to GDS and views, the project's scripts on each final database, then the three `signoff` runs with `--record`, in one invocation |
 | `python3 model/scenes.py` | regenerate the 1.0 bench vectors in `tests/cases` |
 | `python3 tests/commit_cases.py` | regenerate the cases of `commit_frame_tb` in `tests/cases_commit` from the patched 1.1 model, after `make eco-sources` |
 
