@@ -364,7 +364,7 @@ the 1.1 configuration.
        of links. The floorplan and grid files of 1.2 read those of 1.0
        unchanged. 1.0 and 1.1 build at 8 threads.
      - The MD5 comparison of the netlists, SPEF and views of each release
-       run against those recorded by run ``rebuild_sequencer``.
+       run against those recorded by run ``release_trim``.
    * - P4
      - Removing about 4,900 cells raises the SLVT share by a factor of 1.12,
        so a 1.1 share above 31.3% would break the 35% limit.

@@ -103,9 +103,8 @@ Figures of release 1.2
 ----------------------
 
 The run ``release_trim`` built and signed off the 1.2 database with its
-trimmed clock tree (``runs/release_trim.rst``). Rows that name
-``rebuild_sequencer`` were not read again from ``release_trim``. The last
-column gives the figure of 1.1, whose layout is the same in both runs.
+trimmed clock tree (``runs/release_trim.rst``). The last column gives the
+figure of 1.1, whose layout is the same in both runs.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +124,7 @@ column gives the figure of 1.1, whose layout is the same in both runs.
      - 7,498.04 um2
    * - Flops on ``clk``, on ``pclk``
      - 9,543, 136
-     - ``rebuild_sequencer``
+     - ``release_trim``
      - 9,543, 136
    * - Port skew of ``clk`` at SS
      - 23.1 ps
@@ -136,12 +135,12 @@ column gives the figure of 1.1, whose layout is the same in both runs.
      - ``release_trim``
      - 2.52 ps, 1.41 ps
    * - ``scan_en`` window on ``clk``, earliest (FF) and latest (SS)
-     - 13.5 ps before, 8.74 ns after
-     - ``rebuild_sequencer``
+     - 13.8 ps before, 8.74 ns after
+     - ``release_trim``
      - 83.3 ps before, 6.65 ns after
    * - ``scan_en`` window on ``pclk``, earliest (FF) and latest (SS)
-     - 227.6 ps before, 9.07 ns after
-     - ``rebuild_sequencer``
+     - 227.7 ps before, 9.07 ns after
+     - ``release_trim``
      - 14.2 ps before, 9.41 ns after
    * - Power at the workload, TT, and of it the SRAMs
      - 95.9 mW, 77.8 mW
@@ -149,7 +148,7 @@ column gives the figure of 1.1, whose layout is the same in both runs.
      - 99.2 mW, 77.8 mW
    * - Static IR drop on ``VDD`` and ``VSS``
      - 1.69%, 1.60%
-     - ``rebuild_sequencer``
+     - ``release_trim``
      - 1.71%, 1.61%
    * - Worst hold slack at FF inside the block
      - 3.1 ps

@@ -68,13 +68,18 @@ stage's trim hook changes nothing where a design has no trim script. The 1.2
 netlist equals that of the dev build that the committed ``views_1_2/``
 libraries came from, and ``rebuilt`` passed in all three configurations.
 
-=======  ================================  ================================
-Release  1_synth.v                         6_final.v
-=======  ================================  ================================
-1.0      165d92a53be1cc5a99cf4b0ba3ae1b47  2cb3a936a2a61970042ff6872d4b722c
-1.1      414f0a89d365d86abe0252626b174be1  499dd775534e94c6a68d06f1c21d473e
-1.2      (the 1.1 netlist)                 39374b390c359ec73893720a3cfae158
-=======  ================================  ================================
+=======  ================================  ================================  ================================
+Release  1_synth.v                         6_final.v                         6_final.spef
+=======  ================================  ================================  ================================
+1.0      165d92a53be1cc5a99cf4b0ba3ae1b47  2cb3a936a2a61970042ff6872d4b722c  577beff50510e83c37a45881b8077414
+1.1      414f0a89d365d86abe0252626b174be1  499dd775534e94c6a68d06f1c21d473e  ce864b82f8ddead1828ef4263257c548
+1.2      (the 1.1 netlist)                 39374b390c359ec73893720a3cfae158  926aa4e3ca4cf5ce182049762606c571
+=======  ================================  ================================  ================================
+
+The LEF and the eight timing libraries that the run wrote for each release
+(``build/<design>/views/``) are byte-identical to the committed ``views/``,
+``views_1_1/`` and ``views_1_2/`` (``cmp`` on the run's build folder), so the
+MD5 sums of the views are those of the committed files.
 
 CI
 --
